@@ -1,0 +1,379 @@
+Genoa-LRE interface
+===================
+
+This is what is seen at the block's ports and registers, written so that the
+block can be verified from it. The function behind it is in
+:doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock, 40 MHz
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - pixel reset, active low
+   * - ``pix_valid``
+     - in
+     - 1
+     - ``pix_clk``
+     - a pixel is presented
+   * - ``pix_sof``, ``pix_eol``, ``pix_eof``
+     - in
+     - 1 each
+     - ``pix_clk``
+     - first pixel of a frame, last of a line, last of a frame
+   * - ``pix_data``
+     - in
+     - 8
+     - ``pix_clk``
+     - pixel value
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, active low, released on ``hclk``
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hmastlock``, ``hready``, ``hwdata``
+     - in
+     - 1, 16, 2, 1, 3, 3, 4, 1, 1, 32
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - out
+     - 1, 1, 32
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, active high, level
+   * - ``xf_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result is presented
+   * - ``xf_ready``
+     - in
+     - 1
+     - ``clk``
+     - the scan controller takes the result
+   * - ``xf_a`` to ``xf_f``
+     - out
+     - 24 each
+     - ``clk``
+     - coefficients, ``a``, ``b``, ``d``, ``e`` in Q2.22, ``c``, ``f`` in
+       Q13.11
+   * - ``xf_inliers``
+     - out
+     - 9
+     - ``clk``
+     - inlier count
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - see below
+     - scan chains; ``scan_out`` is 0 in the RTL
+
+Pixel port
+----------
+
+A pixel is taken on each rising edge of ``pix_clk`` with ``pix_valid`` high.
+``pix_sof``, ``pix_eol`` and ``pix_eof`` are read only with ``pix_valid``.
+The port never stalls. Pixels arrive at most one per ``pix_clk`` cycle and are
+consumed one per ``clk`` cycle, so the FIFO does not fill while both domains
+run.
+
+Pixels that reach the port while the core is in reset, or before the core has
+acknowledged the pixel side after either reset, are dropped and counted in
+``PIXEL_DROPS``. Pixels presented while ``pix_rst_n`` is low are ignored and
+not counted.
+
+Transform port
+--------------
+
+A result is held on ``xf_a`` to ``xf_inliers`` with ``xf_valid`` high until a
+rising edge of ``clk`` with ``xf_ready`` high takes it. The data does not
+change while ``xf_valid`` is high. If the next result is ready while the
+current one is still held, the next one is dropped, ``RESULT_DROPS`` counts it
+and ``IRQ_STATUS.result_dropped`` is set. ``xf_valid`` is low while ``rst_n``
+is low and after it.
+
+AHB slave
+---------
+
+The slave takes AHB-Lite transfers of 32 bits (``hsize`` = 2) at word
+addresses. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. IDLE and BUSY
+transfers get a zero-wait OKAY. A transfer of another size, to an address that
+is not mapped, or a write to a read-only location gets a two-cycle ERROR
+response and changes nothing.
+
+Registers in the bus domain answer with no wait state. Every other location
+is in the core domain and is reached through a handshake, which adds wait
+states (about eight ``hclk`` cycles). A core access while the core is in reset
+gets an ERROR response. An access that is in progress when the core is reset
+ends with ERROR, and a write in it may or may not have been made.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+     - domain
+   * - 0x0000 to 0x003C
+     - bus registers
+     - ``hclk``
+   * - 0x0040 to 0x00FC
+     - core registers
+     - ``clk``
+   * - 0x1000 to 0x1FFC
+     - reference map, entry ``m`` word ``w`` at 0x1000 + 8m + 4w
+     - ``clk``
+   * - 0x2000 to 0x27FC
+     - keypoint table, read only, entry ``n`` word ``w`` at 0x2000 + 8n + 4w
+     - ``clk``
+
+Bus registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4C524531
+     - block identifier
+   * - 0x04
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0
+     - 0 ``result``, 1 ``frame_skipped``, 2 ``result_dropped``,
+       3 ``core_reset``
+   * - 0x08
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable for each ``IRQ_STATUS`` bit
+   * - 0x0C
+     - ``PIXEL_DROPS``
+     - R
+     - 0
+     - 15:0 pixels dropped, saturating; cleared by ``pix_rst_n``
+   * - 0x10
+     - ``BUS_STATUS``
+     - R
+     - 0
+     - 0 ``core_up``: the core is out of reset and answers
+
+``irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both 1.
+``IRQ_STATUS.core_reset`` is set when the core is seen going into reset.
+
+Core registers
+~~~~~~~~~~~~~~
+
+All are cleared to the reset value by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x40
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``enable``, 1 ``map_ready``
+   * - 0x44
+     - ``STATUS``
+     - R
+     - 0
+     - 0 ``detecting``, 1 ``matching``, 2 ``ransac``, 3 ``result_held``
+       (``xf_valid``), 4 ``map_locked``
+   * - 0x48
+     - ``VESSEL_THRESHOLD``
+     - RW
+     - 64
+     - 7:0 ``T``
+   * - 0x4C
+     - ``MATCH_WINDOW``
+     - RW
+     - 0x0040_0040
+     - 9:0 ``WIN_X``, 24:16 ``WIN_Y``
+   * - 0x50
+     - ``MATCH_DISTANCE``
+     - RW
+     - 8
+     - 5:0 ``MAX_DISTANCE``
+   * - 0x54
+     - ``INLIER_TOLERANCE``
+     - RW
+     - 2
+     - 7:0 ``TOL``, pixels
+   * - 0x58
+     - ``RANSAC_SEED``
+     - RW
+     - 0xACE1
+     - 15:0 LFSR seed
+   * - 0x5C
+     - ``FRAME_COUNT``
+     - R
+     - 0
+     - 15:0 results produced, wrapping
+   * - 0x60
+     - ``SKIP_COUNT``
+     - R
+     - 0
+     - 15:0 overrun frames, 31:16 bad frames, each saturating
+   * - 0x64
+     - ``LAST_FRAME``
+     - R
+     - 0
+     - 8:0 ``K``, 24:16 ``M`` of the last registered frame
+   * - 0x68
+     - ``RESULT_DROPS``
+     - R
+     - 0
+     - 15:0 results dropped at the transform port, saturating
+   * - 0x70 to 0x84
+     - ``LAST_A`` to ``LAST_F``
+     - R
+     - 0
+     - last result's coefficient, sign-extended to 32 bits
+   * - 0x88
+     - ``LAST_INLIERS``
+     - R
+     - 0
+     - 8:0 last result's inlier count
+
+Unused bits read 0 and writes to them are ignored. ``CONTROL.map_ready`` is
+set and cleared by software, and cleared by ``rst_n``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - map write while ``STATUS.map_locked`` (``map_ready`` is 1, or the
+       matcher is streaming the map)
+     - ERROR, the map is unchanged. Software clears ``map_ready`` and waits
+       for ``map_locked`` to fall before it writes the map.
+   * - map read at any time
+     - served on the map's bus port, which the matcher never uses; returns
+       the stored word
+   * - clearing ``map_ready`` while the matcher streams the map
+     - accepted; the frame being matched completes with the map as it was,
+       and writes stay locked until matching ends
+   * - keypoint table read while a frame is being registered (``matching``
+       or ``ransac``)
+     - ERROR, no data
+   * - keypoint table read while the detector writes a keypoint
+     - the detector's write goes first and the read waits a cycle; the table
+       holds the newest frame's keypoints as far as detected
+   * - threshold write in mid-frame
+     - takes effect at the next accepted start of frame; the frames already
+       started use the values of their own start
+   * - result not taken before the next one is ready
+     - the held result stays, the new one is dropped and counted
+   * - keypoint found, or frame ends, while the previous frame is still
+       being registered
+     - the new frame is overrun: no keypoint of it is written, it gives no
+       result, ``SKIP_COUNT`` counts it and ``frame_skipped`` is set
+   * - line of other than 1,024 pixels, more than 512 lines, or a new
+       ``pix_sof`` inside a frame
+     - the frame is bad: skipped with no result, counted in ``SKIP_COUNT``,
+       ``frame_skipped`` is set; the new ``pix_sof`` starts a new frame
+   * - pixel FIFO full
+     - cannot happen while both domains run; pixels that find the FIFO
+       closed are dropped and counted in ``PIXEL_DROPS``
+   * - frame starts while ``CONTROL.enable`` or ``CONTROL.map_ready`` is 0
+     - the frame is ignored: nothing is written and there is no result
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - own domain
+     - other domains
+     - first access after it
+   * - ``rst_n``
+     - core registers return to reset values, so ``map_ready`` is 0 and the
+       map must be loaded again; any frame in detection or registration is
+       abandoned with no result; ``xf_valid`` is low
+     - bus registers keep their values and ``IRQ_STATUS.core_reset`` is set;
+       core accesses get ERROR while the core is in reset; the pixel side
+       drops and counts pixels until the core acknowledges it
+     - a core register access that starts in the first ``hclk`` cycle after
+       ``BUS_STATUS.core_up`` reads 1 is served
+   * - ``pix_rst_n``
+     - the pixel FIFO's write side and ``PIXEL_DROPS`` clear
+     - a frame that was arriving is bad and skipped; registration of an
+       earlier frame and the result are not affected
+     - pixels are accepted from the 8th rising ``pix_clk`` edge after
+       ``pix_rst_n`` rises; a pixel before that is ignored, and a frame
+       whose ``pix_sof`` is ignored is skipped up to the next ``pix_sof``
+   * - ``hresetn``
+     - bus registers return to reset values; a core access in progress is
+       abandoned without a response
+     - the core keeps its registers, map, frames and results
+     - a transfer in the first ``hclk`` cycle after ``hresetn`` rises is
+       served, with wait states if it reaches the core
+
+Scan
+----
+
+In mode ``shift`` the tester drives ``clk``, ``pix_clk`` and ``hclk`` at
+20 MHz in phase, holds ``rst_n``, ``pix_rst_n`` and ``hresetn`` high and
+``test_mode`` at 1, and raises ``scan_en``. Eight chains run from
+``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in the chains.

@@ -1,0 +1,386 @@
+Genoa-LRE specification
+=======================
+
+Genoa-LRE registers each frame of the retinal OCT scanner's ophthalmoscope
+to a stored reference map of vessel landmarks, and sends the affine fit to the
+scan controller, which offsets the next B-scan. It is one flat block of the
+scanner SoC on sky130hd, with a core clock of 80 MHz.
+
+A frame of 1,024 x 512 8-bit pixels arrives on the pixel clock. A Hessian
+filter and a bifurcation detector find up to 256 keypoints while the frame
+streams in, each with a 32-bit binary descriptor. At the end of the frame the
+matcher finds, for every keypoint, the nearest reference-map entry by Hamming
+distance inside a position window. RANSAC then draws 64 hypotheses of three
+matches each, solves each for an affine transform in fixed point, counts its
+inliers, and the best transform is sent with its inlier count.
+
+Every width, rounding rule, division and the random draw are fixed here, so
+that the reference model (``model/genoa_model.py``) and the RTL agree bit for
+bit. The ports, registers and the outcome of every conflict are given in the
+interface description, :doc:`interface`.
+
+Frame input
+-----------
+
+Pixels arrive on ``pix_clk`` with ``pix_valid``. ``pix_sof`` marks the first
+pixel of a frame, ``pix_eol`` the last pixel of each line and ``pix_eof`` the
+last pixel of the frame, which also carries ``pix_eol``. Positions count from
+the first pixel, ``x`` from 0 to 1,023 along a line and ``y`` from 0 down the
+frame. A frame has at most 512 lines.
+
+A frame is bad, and is skipped whole, when a line has other than 1,024 pixels,
+when it has more than 512 lines, or when a new ``pix_sof`` or a reset of the
+pixel domain cuts it short. Pixels outside a frame are ignored. A frame of
+fewer than 512 lines is processed over the lines received.
+
+A frame is accepted at its ``pix_sof`` only if ``CONTROL.enable`` and
+``CONTROL.map_ready`` are both 1 at that moment; otherwise it is ignored and
+produces no result.
+
+Hessian filter
+--------------
+
+For pixel values ``p(x, y)`` the filter forms, with the binomial weights
+``w = (1, 4, 6, 4, 1)`` for offsets -2 to 2:
+
+.. code-block:: none
+
+   Dxx(x,y) = sum over j of w[j] * (p(x-2,y+j) - 2 p(x,y+j) + p(x+2,y+j))
+   Dyy(x,y) = sum over i of w[i] * (p(x+i,y-2) - 2 p(x+i,y) + p(x+i,y+2))
+   Dxy(x,y) = 2 * sum over i, j in {-2,-1,1,2} of sgn(i) sgn(j) p(x+i,y+j)
+
+``Dxx`` and ``Dyy`` lie in [-8160, 8160] and need 14 bits, ``Dxy`` lies in
+[-4080, 4080]. From them:
+
+.. code-block:: none
+
+   det = Dxx * Dyy - Dxy * Dxy              (28 bits signed)
+   tr  = Dxx + Dyy                          (15 bits signed)
+   r   = det - floor(tr * tr / 16)          (29 bits signed)
+   v   = 0                   if tr <= 0 or r <= 0
+       = min(255, floor(r / 1024))  otherwise
+
+``v`` is the vesselness, 8 bits unsigned. A dark vessel junction on the
+brighter fundus gives two positive curvatures, so a positive trace and a
+positive ``r``. ``v`` is defined for 2 <= x <= 1021 and for rows with two rows
+on each side. Windows that reach past the frame are never used, because the
+keypoint border below keeps every used window inside it.
+
+Bifurcation detector
+--------------------
+
+A keypoint stands at ``(x, y)`` when all of these hold, with ``T`` the
+frame's ``VESSEL_THRESHOLD`` and ``L`` the number of lines received:
+
+* 16 <= x <= 1007 and 16 <= y <= min(495, L - 4);
+* ``v(x, y) > T``;
+* ``v(x, y)`` is greater than ``v`` at the four neighbours that come earlier
+  in raster order, ``(x-1, y-1)``, ``(x, y-1)``, ``(x+1, y-1)`` and
+  ``(x-1, y)``, and at least equal to ``v`` at the four later ones.
+
+The rule on ties keeps one keypoint on a flat top. The 16-pixel border covers
+the 5 x 5 and 3 x 3 supports and the descriptor, and it keeps the next frame
+from writing the keypoint table before the current frame's registration has
+finished (see `Frame sequence`_).
+
+Keypoints are numbered in raster order from 0. At most 256 are kept, and any
+after the 256th are dropped. ``K`` is the number kept.
+
+The descriptor is 32 comparisons in the three rows around the keypoint. With
+``c(dx, dy) = p(x + dx, y + dy)`` and ``[a > b]`` equal to 1 when ``a > b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - value, for k counting from 0 within the group
+   * - 10:0
+     - ``[c(k-5, 0) > c(k-5, -1)]``, k = 0 to 10
+   * - 21:11
+     - ``[c(k-5, 0) > c(k-5, 1)]``, k = 0 to 10
+   * - 31:22
+     - ``[c(k-5, 0) > c(k-4, 0)]``, k = 0 to 9
+
+Keypoint table
+--------------
+
+The table has 256 entries of two 32-bit words, in two 256 x 32 SRAMs. The
+detector writes entry ``n`` for keypoint ``n``. The matcher later overwrites
+word 0 with the match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0, after detection
+     - 31:0
+     - descriptor
+   * - 0, after matching
+     - 31
+     - matched
+   * -
+     - 30:25
+     - Hamming distance of the match
+   * -
+     - 18:10
+     - map ``y``
+   * -
+     - 9:0
+     - map ``x``
+   * - 1
+     - 26:19
+     - vesselness ``v`` at the keypoint
+   * -
+     - 18:10
+     - frame ``y``
+   * -
+     - 9:0
+     - frame ``x``
+
+Bits not listed are 0. An unmatched entry's word 0 is all zeros.
+
+Reference map
+-------------
+
+The map has 512 entries of two words in two 512 x 32 SRAMs, written over the
+bus. Word 0 is the descriptor. Word 1 holds ``x`` in bits 9:0, ``y`` in bits
+18:10 and a valid bit in bit 31. Entries whose valid bit is 0 are never
+matched.
+
+Matcher
+-------
+
+For keypoint ``n`` with descriptor ``q``, position ``(qx, qy)``, and the
+frame's ``WIN_X``, ``WIN_Y`` and ``MAX_DISTANCE``, map entries are taken in
+order from 0 to 511. Entry ``m`` is a candidate when it is valid,
+``|mx - qx| <= WIN_X`` and ``|my - qy| <= WIN_Y``. Its distance is the number
+of ones in ``q XOR descriptor(m)``. The first candidate with the smallest
+distance is kept. The keypoint is matched when it has a candidate and that
+distance is at most ``MAX_DISTANCE``. ``M`` is the number of matched
+keypoints.
+
+The matcher has ``LANES`` lanes, each holding one keypoint as the map streams
+past at one entry a cycle, so matching takes ``ceil(K / LANES)`` passes of 512
+cycles.
+
+RANSAC
+------
+
+RANSAC runs 64 hypotheses when ``M >= 3``. Otherwise, and whenever no
+hypothesis is valid, the identity transform is sent with an inlier count of 0.
+
+Draws
+~~~~~
+
+A 16-bit Galois LFSR with the mask 0xB400 (x^16 + x^14 + x^13 + x^11 + 1)
+gives the draws. It is loaded with the frame's ``RANSAC_SEED`` when RANSAC
+starts, or with 0xACE1 when that is 0. One step is:
+
+.. code-block:: none
+
+   bit = s & 1;  s = s >> 1;  if bit: s = s ^ 0xB400
+
+Hypotheses are drawn in order, 0 to 63, three draws each. Draw ``j`` (0, 1, 2)
+steps the LFSR once and takes ``r_j = floor(s * (M - j) / 65536)``, a rank
+below ``M - j``. The ranks become three different ranks below ``M``:
+
+.. code-block:: none
+
+   s0 = r0
+   s1 = r1 + (1 if r1 >= s0 else 0)
+   lo = min(s0, s1);  hi = max(s0, s1)
+   t  = r2;  if t >= lo: t = t + 1;  if t >= hi: t = t + 1;  s2 = t
+
+Sample ``j`` of the hypothesis is the keypoint holding the ``s_j``-th matched
+entry (counting from 0) in index order. The draws are uniform over the
+matched entries and never repeat within a hypothesis, whatever lies between
+them.
+
+Solver
+~~~~~~
+
+Sample ``j`` gives frame point ``(x_j, y_j)`` and map point ``(u_j, v_j)``.
+Coefficients are signed 24-bit fixed point: ``a``, ``b``, ``d`` and ``e`` in
+Q2.22, ``c`` and ``f`` in Q13.11. The fit is ``u = a x + b y + c`` and
+``v = d x + e y + f``.
+
+.. code-block:: none
+
+   dx1 = x1 - x0   dy1 = y1 - y0   dx2 = x2 - x0   dy2 = y2 - y0
+   du1 = u1 - u0   du2 = u2 - u0   dv1 = v1 - v0   dv2 = v2 - v0
+   det = dx1 dy2 - dx2 dy1
+   na  = du1 dy2 - du2 dy1         nb = dx1 du2 - dx2 du1
+   nd  = dv1 dy2 - dv2 dy1         ne = dx1 dv2 - dx2 dv1
+   a = div(na, det)   b = div(nb, det)   d = div(nd, det)   e = div(ne, det)
+   c = rnd(u0 * 2^22 - a x0 - b y0)
+   f = rnd(v0 * 2^22 - d x0 - e y0)
+
+``div(n, q) = sgn(n) sgn(q) floor(|n| * 2^22 / |q|)`` truncates toward zero,
+and ``rnd(z) = floor((z + 2^10) / 2^11)`` rounds half up from units of 2^-22
+to units of 2^-11. The RTL divides by restoring division on the magnitudes,
+one quotient bit a cycle.
+
+A hypothesis is degenerate when ``det = 0`` or any coefficient lies outside
+[-2^23, 2^23 - 1] in its own units (``a``, ``b``, ``d``, ``e`` outside
+[-2, 2), ``c``, ``f`` outside [-4096, 4096) pixels). A degenerate hypothesis
+is counted but never selected.
+
+Verify
+~~~~~~
+
+Every entry ``i`` below ``K`` is tested. With its frame point ``(x, y)`` and
+map point ``(u, v)``:
+
+.. code-block:: none
+
+   px = floor((a x + b y + 2^10) / 2^11) + c
+   py = floor((d x + e y + 2^10) / 2^11) + f
+   inlier = matched and |px - u 2^11| <= TOL 2^11 and |py - v 2^11| <= TOL 2^11
+
+``TOL`` is the frame's ``INLIER_TOLERANCE`` in pixels. The count is the
+number of inliers, from 0 to 256.
+
+Best select starts from the identity (``a = e = 0x400000``, the rest 0) with
+a count of 0, and takes a valid hypothesis only when its count is strictly
+larger, so the earlier of two equal counts wins.
+
+Result
+------
+
+The result is the six coefficients and the count, sent on the transform port
+(``xf_a`` to ``xf_f``, ``xf_inliers``) with ``xf_valid``. A frame that is
+ignored, bad or overrun gives no result.
+
+Frame sequence
+--------------
+
+Thresholds are copied into a detection bank at each accepted start of frame.
+At the end of a frame that goes on to registration, the bank is copied to a
+registration bank, which matching and RANSAC use. A frame's result therefore
+depends only on the values at its own start of frame, however long the
+blanking between frames.
+
+At the end of a good frame the detector's pipeline drains, then matching
+starts, then RANSAC, then the result is sent. The frame is registered from the
+end of the detector's pipeline to the result. While one frame is registered,
+the next is detected.
+
+A frame is overrun, and is skipped whole with no result, when a keypoint of
+it is found or it ends while the previous frame is still being registered.
+At the rated clocks neither happens with frames of 32 lines or more. The next
+frame's first keypoint comes at least 16 lines x 1,024 pixels x 2 core cycles
+= 32,768 core cycles after its start, and registration of 256 keypoints at 8
+lanes ends within 16,384 + 10,000 = 26,384 cycles. A shorter frame that ends
+during registration is overrun by the second rule.
+
+Latency
+~~~~~~~
+
+The time from the frame's last pixel at the core to ``xf_valid``, less the
+matching time ``ceil(K / LANES) x 512``, is at most 10,000 core cycles. The
+budget at K = 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pixel crossing and detector pipeline drain
+     - 64
+   * - first queries loaded, last write-back
+     - 2 x LANES
+   * - matched-entry counts, draws and reads of hypotheses 0 and 1
+     - 200
+   * - solve of hypothesis 0
+     - 120
+   * - 64 verify windows of max(ceil(K / 2) + 4, 124) cycles
+     - 8,448
+   * - verify drain and best select
+     - 16
+   * - output register
+     - 2
+   * - total
+     - about 8,900
+
+During verify window ``h`` the two verify lanes count hypothesis ``h``, the
+solver solves hypothesis ``h + 1`` and the sampler draws hypothesis ``h + 2``
+and reads its three samples in the last free port cycles of the window. The
+samples of hypotheses 0 and 1 are read, and hypothesis 0 solved, before the
+first window. The solver takes at most 120 cycles and the three draws at most
+100, both inside the 124-cycle floor of the window.
+
+The verify path, from the keypoint SRAM address register to the inlier
+counter, takes at most 7 cycles: address, read data captured at the SRAM
+pins, transport, Booth recoding and compression, final add, compare and count.
+An assertion in the RTL holds it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 80 MHz
+     - core: line buffers, detector, matcher, RANSAC, transform port,
+       core registers
+   * - ``pix_clk``
+     - 40 MHz
+     - write side of the pixel FIFO
+   * - ``hclk``
+     - 50 MHz
+     - AHB slave and bus-side registers
+
+The clocks are mutually asynchronous. Crossings use two-flop synchronisers,
+Gray-coded pointers and counters, and four-phase request and acknowledge
+handshakes.
+
+Each domain has its own active-low reset, asserted asynchronously. ``rst_n``
+and ``pix_rst_n`` are released through a two-flop reset synchroniser in their
+own domain. ``hresetn`` is used as it comes, because the AHB system releases
+it on ``hclk``. With ``test_mode`` at 1 each synchronised reset is taken from
+its pin instead, so that scan shift through the synchroniser never clears a
+domain. What a reset of each domain alone does is given in :doc:`interface`.
+
+Clock gates switch off the detector datapath outside frames, and the matcher
+lanes and the RANSAC datapath outside registration. Their test enable is
+``scan_en``.
+
+Implementation
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+   * - pixel input
+     - ``pixel_fifo``, ``reset_sync``, ``sync_2ff``
+   * - line buffers
+     - ``line_buffers``, ``sram_1024x8``
+   * - Hessian filter
+     - ``hessian``
+   * - bifurcation detector
+     - ``detector``
+   * - frame control
+     - ``frame_control``
+   * - keypoint table
+     - ``keypoint_table``, ``sram_256x32``
+   * - reference map
+     - ``reference_map``, ``sram_512x32``
+   * - matcher
+     - ``matcher``, ``match_lane``
+   * - RANSAC
+     - ``ransac``, ``match_sampler``, ``affine_solver``, ``verify_lane``,
+       ``booth_multiplier``
+   * - bus
+     - ``ahb_slave``, ``register_file``, ``core_registers``
+   * - output
+     - ``transform_port``
+   * - wrappers
+     - ``clock_gate``, ``reset_sync``, ``sync_2ff``, SRAM wrappers

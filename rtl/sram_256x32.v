@@ -1,0 +1,27 @@
+module sram_256x32 (
+  input  wire        clk,
+  input  wire        port0_enable,
+  input  wire        port0_write,
+  input  wire [7:0]  port0_address,
+  input  wire [31:0] port0_write_data,
+  output wire [31:0] port0_read_data,
+  input  wire        port1_enable,
+  input  wire [7:0]  port1_address,
+  output wire [31:0] port1_read_data
+);
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0(clk),
+    .csb0(~port0_enable),
+    .web0(~port0_write),
+    .wmask0(4'hf),
+    .addr0(port0_address),
+    .din0(port0_write_data),
+    .dout0(port0_read_data),
+    .clk1(clk),
+    .csb1(~port1_enable),
+    .addr1(port1_address),
+    .dout1(port1_read_data)
+  );
+
+endmodule
