@@ -1,0 +1,34 @@
+include = "signoff/genoa_lre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/genoa_lre/synth/genoa_lre.v"
+def = "build/genoa_lre/final/genoa_lre.def"
+gds = "build/genoa_lre/final/genoa_lre.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/genoa_lre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/genoa_lre_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after the floorplan; the RTL ties the scan outputs low"
