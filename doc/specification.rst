@@ -384,3 +384,80 @@ Implementation
      - ``transform_port``
    * - wrappers
      - ``clock_gate``, ``reset_sync``, ``sync_2ff``, SRAM wrappers
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider east to west, sized for 46% utilisation
+(standard cells, taps and macros over the core area). The outline is fixed at
+RTL freeze from the placed area of that netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (mm2)
+   * - sky130_sram_1kbyte_1rw1r_8x1024_8 (line buffers)
+     - 455.3 x 446.5
+     - 6
+     - 1.220
+   * - sky130_sram_1kbyte_1rw1r_32x256_8 (keypoint table)
+     - 479.8 x 397.5
+     - 2
+     - 0.381
+   * - sky130_sram_2kbyte_1rw1r_32x512_8 (reference map)
+     - 683.1 x 416.5
+     - 2
+     - 0.569
+
+With about 0.5 mm2 of standard cells the core is (2.17 + 0.5) / 0.46, about
+5.8 mm2, or 2,950 x 1,970 um. The macros stand in two rows of five, one along
+the north edge and one along the south edge, in data-flow order from west to
+east: three line buffers, one keypoint SRAM and one reference-map SRAM. A row
+is 2,529 um of macros, two 40 um end channels and four 60 um channels between
+macros, 2,849 um in all, which fits the core width. Between the rows lies the
+logic band, about 1,970 - 2 x (446.5 + 80) = 917 um tall: pixel FIFO and front
+end in the west, keypoint writer, verify lanes and solver in the middle, the
+matcher lanes between the two reference-map SRAMs in the east, the transform
+port at the east edge and the bus slave at the north middle.
+
+Port 1 of each SRAM (read only, ``dout1`` on the north side at R0) faces the
+band, so the south row stands at R0 and the north row is mirrored. Port 0
+(``din0``, ``dout0``, ``wmask0`` on the south side at R0) then faces the core
+edge, where an 80 um edge channel holds the capture registers of that bus
+right at the pins, which drive at most 27.6 fF. Macros block met1 to met4, so
+signals route only through the channels. Signals use li1 to met4; the power
+grid uses met4 and met5, with met5 straps across every macro joined to its
+met4 supply pins, and the supply enters at the west and east ends of the met5
+straps.
+
+Clock tree
+----------
+
+The clock pin is at the south-west corner. The farthest sinks are about
+4.8 mm of wire away. A tree of clkbuf_16 stages over that distance comes to
+about 4.4 ns at the slow corner, so the trunk and upper levels are built from
+clkinv_16 pairs on double-width, double-spaced wires. The trunk runs from the
+pin along the west channel to the band, then east along the band's centre
+line as a spine. Ribs run north and south into the channels beside each
+macro, with at most four branching levels above leaf clusters of 20 to 30
+flops, and the clock gates are fed from the ribs. The western and middle ribs
+are delayed by added inverter pairs or wire so that every leaf arrives within
+0.7 ns of the farthest one: a spine that left near sinks early would spread
+about 2.2 ns over 4.8 mm, or about 1.7 ns of skew.
+
+Insertion delay is at most 4.0 ns at the slow corner and skew is within
+0.7 ns over flops and the 20 SRAM clock pins together. The frozen design aims
+at 3.7 ns, because the late kit update's 10% more capacitance on met1 to met3
+adds about 0.15 ns. SRAMs clocked early help their read paths, and skew spent
+that way stays within the 0.7 ns.
+
+Margins for the late kit update
+-------------------------------
+
+The frozen design is built on the kit as installed. To leave room for the
+update's ECO, local cell density stays below about 70% around the verify
+lanes and the matcher, and the frozen design closes with about 0.3 ns of
+setup slack at the slow corner on the long verify and broadcast nets.
