@@ -1,4 +1,3 @@
-`timescale 1ns/1ps
 module sky130_sram_1kbyte_1rw1r_8x1024_8 (
   input  clk0,
   input  csb0,
