@@ -555,7 +555,12 @@ def generate(root):
 
 
 def tree(root):
-    return {path.relative_to(root): path.read_bytes() for path in sorted(root.rglob("*")) if path.is_file()}
+    # only the generator's own folders and listing; other cases live beside them
+    owned = [root / name for name, _ in CASES]
+    files = [root / "cases.txt"] if (root / "cases.txt").is_file() else []
+    for folder in owned:
+        files += [path for path in sorted(folder.rglob("*")) if path.is_file()]
+    return {path.relative_to(root): path.read_bytes() for path in files}
 
 
 def main():

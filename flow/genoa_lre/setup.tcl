@@ -1,0 +1,138 @@
+# design and files
+set design genoa_lre
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+set flow_dir $flow_root/flow/genoa_lre
+set build_dir $flow_root/build/layout
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set build_dir $::env(LAYOUT_DIR)
+}
+set netlist_file $flow_root/build/synth/$design.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist_file $::env(NETLIST)
+}
+set sdc_file $flow_root/constraints/${design}_flow.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+}
+set thread_count 8
+
+# kit
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_masters {
+  sky130_sram_1kbyte_1rw1r_8x1024_8
+  sky130_sram_1kbyte_1rw1r_32x256_8
+  sky130_sram_2kbyte_1rw1r_32x512_8
+}
+set sram_lefs [lmap master $sram_masters {string cat $kit_dir/sky130_sram_macros/lef/$master.lef}]
+set sram_libs [lmap master $sram_masters {string cat $kit_dir/sky130_sram_macros/lib/${master}_TT_1p8V_25C.lib}]
+set sram_antenna_gate_area 0.06
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# wire estimates
+set layer_rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set signal_wire_layer met1
+set clock_wire_layer met3
+set signal_layers met1-met4
+set clock_layers met3-met4
+set top_signal_layer met4
+
+# floorplan: core from the netlist
+set core_utilisation 0.46
+set cell_growth 1.40
+set core_aspect 1.5
+set die_margin 10.0
+set tap_spacing 28.0
+
+# floorplan: macros
+# rows run west to east; the south row stands at R0 and the north row
+# mirrored, so that port 1 (dout1) of every macro faces the central band
+set macro_row_south {
+  *line_buffers*pixel_line?2?*
+  *line_buffers*pixel_line?3?*
+  *line_buffers*vessel_line?1?*
+  *keypoint_table*word0*
+  *reference_map*word0*
+}
+set macro_row_north {
+  *line_buffers*pixel_line?0?*
+  *line_buffers*pixel_line?1?*
+  *line_buffers*vessel_line?0?*
+  *keypoint_table*word1*
+  *reference_map*word1*
+}
+set edge_channel 80.0
+set macro_gap 60.0
+set side_channel_min 40.0
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set macro_top_tolerance 0.35
+set macro_halo 4.0
+
+# floorplan: keep-outs
+# the band around the keypoint and map columns holds the verify lanes and the
+# matcher, kept loose for the late ECO
+set screen_max_density 70
+set screen_columns {3 4}
+set screen_bin 50.0
+
+# floorplan: pins
+set pins_corner {clk rst_n}
+set pins_west {pix_clk pix_rst_n pix_valid pix_sof pix_eol pix_eof pix_data}
+set pins_north {
+  hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hmastlock hready
+  hwdata hreadyout hresp hrdata irq
+}
+set pins_east {xf_valid xf_ready xf_a xf_b xf_c xf_d xf_e xf_f xf_inliers}
+set pins_scan_control {scan_en test_mode}
+set pin_layer_side met3
+set pin_layers_top {met2 met4}
+set pin_pitch_side 2.72
+set pin_pitch_top 1.84
+set corner_pin_offset 20.0
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 27.14
+set met4_strap_offset 13.57
+set met5_strap_width 1.6
+set met5_strap_pitch 27.2
+set met5_strap_offset 13.6
+set feed_pin_length 3.4
+set tap_distance 14
+
+# placement
+set placement_density 0.60
+set padded_masters {sky130_fd_sc_hd__conb_1}
+set scan_enable_port scan_en
+
+# clock tree
+set tree_clock clk
+set trunk_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set rib_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+set tree_buffers {
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_16
+}
+set trunk_step 3000.0
+set cluster_size 24
+set cluster_diameter 60.0
+set gate_group_size 120
+set balance_cell sky130_fd_sc_hd__clkbuf_4
+set balance_window 0.45
+set balance_step 0.2
+set balance_rounds 6
+set latency_limit 4.0
+set skew_limit 0.7
+set late_cap_scale 1.1
+set late_cap_layers {met1 met2 met3}
+
