@@ -113,13 +113,15 @@ RANSAC, and when RANSAC is done it hands the result to the transform port.
        ``ransac_tolerance[7:0]``, ``ransac_seed[15:0]``
      - ``frame_control`` to ``ransac``
      - pulse and levels
-   * - ``ransac_done``, ``result_a`` to ``result_f[23:0]``,
-       ``result_inliers[8:0]``
+   * - ``ransac_done``
      - ``ransac`` to ``frame_control``
-     - pulse and result
-   * - ``result_valid``, the same result fields
+     - pulse: RANSAC has finished
+   * - ``result_a`` to ``result_f[23:0]``, ``result_inliers[8:0]``
+     - ``ransac`` to ``transform_port`` and ``core_registers``
+     - held from ``ransac_done`` to the next ``ransac_start``
+   * - ``result_valid``
      - ``frame_control`` to ``transform_port`` and ``core_registers``
-     - pulse: a result is ready
+     - pulse one cycle after ``ransac_done``: a result is ready
    * - ``result_dropped``
      - ``transform_port`` to ``core_registers``
      - pulse
@@ -127,7 +129,8 @@ RANSAC, and when RANSAC is done it hands the result to the transform port.
        ``frame_registered``, ``registered_keypoints[8:0]``,
        ``registered_matches[8:0]``
      - ``frame_control`` to ``core_registers``
-     - pulses for the counters and interrupts
+     - pulses for the counters and interrupts; ``frame_registered`` is
+       ``result_valid``, with the two counts as levels
    * - ``phase_detecting``, ``phase_matching``, ``phase_ransac``
      - ``frame_control`` to ``core_registers``
      - levels for ``STATUS``
@@ -178,10 +181,15 @@ data ``bus_rm_read_data[31:0]`` two cycles after the request).
 Matcher and RANSAC
 ------------------
 
-The matcher loads the next pass's queries on port 1 and writes back the
-previous pass's results on port 0 while the map streams, so a pass is 512
-cycles. The reference word is registered at the map's pins and copied by a
-register tree, one copy for at most four lanes.
+The map streams past the lanes one entry a cycle. Lane ``l`` starts its
+512-entry window at entry ``l`` and wraps from 511 to 0, so the lanes finish
+one a cycle in keypoint order. A query is loaded on port 1 just as its lane
+starts, and the lane's result is written back on port 0 just as it finishes,
+so a lane needs no second query or result register. A marker bit in each
+lane restores the rule of the first smallest distance across the wrap.
+Matching takes ``ceil(K / LANES) x 512 + ((K - 1) mod LANES) + 9`` cycles
+(11,276 at K = 256 and 12 lanes). The reference word is registered at the
+map's pins and copied by a register tree, one copy for at most four lanes.
 
 RANSAC holds the sampler, the solver with its own Booth multiplier, and two
 verify lanes with four multipliers each. During verify window ``h`` the lanes
