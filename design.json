@@ -44,7 +44,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "defines": {"LANES": "12"},
+    "defines": {"LANES": "16"},
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload"]
   },

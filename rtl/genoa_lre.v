@@ -1,5 +1,5 @@
 module genoa_lre #(
-  parameter LANES = 12
+  parameter LANES = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,
