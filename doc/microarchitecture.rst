@@ -224,8 +224,16 @@ map and the table.
      - ``core_registers`` to ``ahb_slave``
      - held while ``access_acknowledge`` is high
    * - ``core_up``
-     - ``core_registers`` to ``ahb_slave``, ``register_file``
-     - level: the core is out of reset
+     - ``core_registers`` to ``ahb_slave``
+     - level: the core has been out of reset for 15 cycles with no request
+       pending; synchronised once in ``ahb_slave``
+   * - ``core_up_hclk``
+     - ``ahb_slave`` to ``register_file``
+     - the synchronised ``core_up``
+   * - ``register_index[2:0]``, ``register_write``,
+       ``register_write_data[3:0]``, ``register_read_data[31:0]``
+     - between ``ahb_slave`` and ``register_file`` (``hclk``)
+     - zero-wait access to the bus registers
    * - ``event_result_toggle``, ``event_skip_toggle``,
        ``event_drop_toggle``
      - ``core_registers`` to ``register_file``
