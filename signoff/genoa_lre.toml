@@ -32,3 +32,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite signals that a slave answering single word transfers has no use for; IDLE and BUSY get the same zero-wait OKAY"
