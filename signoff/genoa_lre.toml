@@ -37,3 +37,7 @@ reason = "scan flops, chains and lockup latches are added after the floorplan; t
 what = "unread_input"
 names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
 reason = "AHB-Lite signals that a slave answering single word transfers has no use for; IDLE and BUSY get the same zero-wait OKAY"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive; these pins are held to the constraints' 0.5 ns instead"
