@@ -1,0 +1,30 @@
+TOOL_THREADS ?= 4
+EQUIV_BUDGET ?= 1200
+
+KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAMS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SLOW_CELL_LIB := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS := $(KIT_SRAMS)/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
+             $(KIT_SRAMS)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+             $(KIT_SRAMS)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+TECH_LEF := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef
+
+# synthesis at the slow corner, macros from their typical views
+#   $(SYNTH_CMD) -top TOP -sdc SDC -out NETLIST -stages DIR [-parameter NAME=VALUE] [-margin SHARE] RTL..
+SYNTH_CMD = gatesyn tools/synth.tcl -threads $(TOOL_THREADS) \
+            $(foreach lib,$(SLOW_CELL_LIB) $(SRAM_LIBS),-lib $(lib)) \
+            -lef $(TECH_LEF) -lef $(CELL_LEF)
+
+# equivalence of a netlist with the RTL, register by register from the stages
+#   $(EQUIV_CMD) -top TOP -netlist NETLIST -stages DIR -work DIR [-parameter NAME=VALUE] [-scan] -clock C.. RTL..
+EQUIV_CMD = tools/equiv.sh -threads $(TOOL_THREADS) -budget $(EQUIV_BUDGET) \
+            $(foreach lib,$(SLOW_CELL_LIB) $(SRAM_LIBS),-lib $(lib))
+
+# place and route; the script is OpenROAD Tcl
+#   $(PNR_CMD) SCRIPT
+PNR_CMD = laypnr -threads $(TOOL_THREADS) -exit
+
+# four-state simulation
+#   $(SIM_CMD) -f FILES.f --top TB --seed N
+SIM_CMD = poppy sim
