@@ -1,0 +1,8 @@
+create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name pix_clk -period 25.0 [get_ports pix_clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+
+# scan_en and test_mode are left free here, so that layout repairs the shift
+# paths and the reset bypass as well as the functional ones; the sign-off modes
+# hold them by case analysis
+source constraints/genoa_lre_common.sdc

@@ -1,0 +1,9 @@
+create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name pix_clk -period 25.0 [get_ports pix_clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+
+# scan shift and the reset bypass are off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/genoa_lre_common.sdc
