@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases rtl-bench synth floorplan place cts early equiv check-floorplan signoff clean FORCE
+.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -36,25 +36,25 @@ $(NETLIST): $(BUILD)/synth.inputs
 synth: $(NETLIST)
 
 # layout stages; each restarts from the database of the one before
-$(LAYOUT)/floorplan.inputs: FORCE
+$(LAYOUT)/floorplan.inputs: $(NETLIST) FORCE
 	@scripts/stamp $@ $(NETLIST) $(FLOW_COMMON) flow/$(TOP)/floorplan.tcl flow/$(TOP)/scan_swap.tcl
 
 $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.inputs
 	$(call run_layout,floorplan)
 
-$(LAYOUT)/pdn.inputs: FORCE
+$(LAYOUT)/pdn.inputs: $(LAYOUT)/floorplan.odb FORCE
 	@scripts/stamp $@ $(LAYOUT)/floorplan.odb $(FLOW_COMMON) flow/$(TOP)/pdn.tcl
 
 $(LAYOUT)/pdn.odb: $(LAYOUT)/pdn.inputs
 	$(call run_layout,pdn)
 
-$(LAYOUT)/place.inputs: FORCE
+$(LAYOUT)/place.inputs: $(LAYOUT)/pdn.odb FORCE
 	@scripts/stamp $@ $(LAYOUT)/pdn.odb $(FLOW_COMMON) flow/$(TOP)/place.tcl flow/$(TOP)/scan_stitch.tcl
 
 $(LAYOUT)/place.odb: $(LAYOUT)/place.inputs
 	$(call run_layout,place)
 
-$(LAYOUT)/cts.inputs: FORCE
+$(LAYOUT)/cts.inputs: $(LAYOUT)/place.odb FORCE
 	@scripts/stamp $@ $(LAYOUT)/place.odb $(FLOW_COMMON) flow/$(TOP)/cts.tcl
 
 $(LAYOUT)/cts.odb: $(LAYOUT)/cts.inputs
@@ -64,11 +64,47 @@ define run_layout
 	mkdir -p $(LAYOUT)
 	LAYOUT_DIR=$(abspath $(LAYOUT)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC_FLOW)) \
 	  $(PNR_CMD) flow/$(TOP)/$(1).tcl > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
+	$(STAGE_LOG_CHECK) $(LAYOUT)/$(1).log
 endef
 
 floorplan: $(LAYOUT)/pdn.odb
 place: $(LAYOUT)/place.odb
 cts: $(LAYOUT)/cts.odb
+
+# equivalence of the synthesised and the placed netlist with the RTL
+$(BUILD)/synth/equiv.done: $(NETLIST)
+	$(EQUIV_CMD) -top $(TOP) -netlist $< -stages $(BUILD)/synth/stages -work $(BUILD)/synth/equiv \
+	  -clock clk -clock pix_clk -clock hclk $(RTL) > $(BUILD)/synth/equiv.log 2>&1 || { tail -5 $(BUILD)/synth/equiv.log; exit 1; }
+	touch $@
+
+$(LAYOUT)/equiv.done: $(LAYOUT)/place.odb
+	$(EQUIV_CMD) -top $(TOP) -netlist $(LAYOUT)/place.v -stages $(BUILD)/synth/stages -work $(LAYOUT)/equiv \
+	  -scan -clock clk -clock pix_clk -clock hclk $(RTL) > $(LAYOUT)/equiv.log 2>&1 || { tail -5 $(LAYOUT)/equiv.log; exit 1; }
+	touch $@
+
+equiv: $(BUILD)/synth/equiv.done $(LAYOUT)/equiv.done
+
+# constraints and taps on the placed design, before routing
+early: $(LAYOUT)/place.odb
+	signoff run signoff/$(TOP).toml --early $(LAYOUT)/place.def --out build/signoff/early
+
+# floorplan and scan targets on the placed design; the second rule shows the
+# check failing on a macro turned the wrong way
+check-floorplan: $(LAYOUT)/place.odb
+	LAYOUT_DIR=$(abspath $(LAYOUT)) python3 scripts/check_floorplan.py
+
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --only macros,pin_sides --def tests/cases/floorplan_flipped_macro/placed.def
+
+pictures: $(LAYOUT)/place.odb
+	LAYOUT_DIR=$(abspath $(LAYOUT)) STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
+
+# the RTL's function: lock, design description and testbench
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function
+
+# continuous integration
+test: model cases function place equiv early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -6,3 +6,8 @@ create_clock -name hclk -period 20.0 [get_ports hclk]
 # paths and the reset bypass as well as the functional ones; the sign-off modes
 # hold them by case analysis
 source constraints/genoa_lre_common.sdc
+
+# layout times the scan controls as the tester drives them, beside the scan
+# inputs, so that no scan enable pin is left unconstrained
+set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]

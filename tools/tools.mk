@@ -23,7 +23,11 @@ EQUIV_CMD = tools/equiv.sh -threads $(TOOL_THREADS) -budget $(EQUIV_BUDGET) \
 
 # place and route; the script is OpenROAD Tcl
 #   $(PNR_CMD) SCRIPT
-PNR_CMD = laypnr -threads $(TOOL_THREADS) -exit
+PNR_THREADS ?= 8
+PNR_CMD = laypnr -threads $(PNR_THREADS) -exit
+
+# a stage log that names missing objects or holds an error fails the stage
+STAGE_LOG_CHECK = tools/check_stage_log.sh
 
 # four-state simulation
 #   $(SIM_CMD) -f FILES.f --top TB --seed N

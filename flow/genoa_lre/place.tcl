@@ -26,6 +26,11 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
 
 unset_dont_touch [get_nets $scan_enable_port]
 
+# every endpoint has a constraint once the chains exist
+if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  error "the constraints leave endpoints unconstrained or clocks undefined"
+}
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
@@ -37,3 +42,4 @@ check_placement
 estimate_parasitics -placement
 report_stage place
 save_stage place
+write_verilog $build_dir/place.v
