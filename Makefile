@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures clean FORCE
+.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -95,6 +95,14 @@ check-floorplan: $(LAYOUT)/place.odb
 
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --only macros,pin_sides --def tests/cases/floorplan_flipped_macro/placed.def
+
+# scan shift through every chain of a netlist with stitched chains
+SCAN_NETLIST ?= $(LAYOUT)/place.v
+SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
+
+scan-shift: $(LAYOUT)/place.odb
+	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --work $(BUILD)/scan --threads $(TOOL_THREADS)
 
 pictures: $(LAYOUT)/place.odb
 	LAYOUT_DIR=$(abspath $(LAYOUT)) STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl

@@ -32,3 +32,17 @@ STAGE_LOG_CHECK = tools/check_stage_log.sh
 # four-state simulation
 #   $(SIM_CMD) -f FILES.f --top TB --seed N
 SIM_CMD = poppy sim
+
+# four-state reset check on the RTL; the file list carries the simulator's own options
+XPROP_FILES = $(BUILD)/xprop/files.f
+
+$(XPROP_FILES): FORCE
+	mkdir -p $(@D)
+	{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=; echo tests/xprop/xprop_tb.sv; \
+	  for file in $(sort $(wildcard tb/models/*.v)) $(RTL); do echo $$file; done; \
+	  echo -v $(KIT_CELLS)/verilog/primitives.v; echo -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v; } > $@
+
+xprop: $(XPROP_FILES)
+	$(SIM_CMD) -f $(XPROP_FILES) --top xprop_tb --seed 1 > $(BUILD)/xprop/xprop.log 2>&1 \
+	  || { grep -v warning $(BUILD)/xprop/xprop.log | head -40; exit 1; }
+	grep '^xprop:' $(BUILD)/xprop/xprop.log
