@@ -279,3 +279,266 @@ The trial layout netlist was also shifted through all eight chains in a
 gate-level simulation, with the clocks in phase, ``scan_en`` and
 ``test_mode`` at 1 and the resets high, and every bit came out of
 ``scan_out[i]`` after as many cycles as chain ``i`` has flops.
+
+Clock tree, routing and GDS
+---------------------------
+
+Three more sessions finish the layout: ``cts.tcl`` builds the clock tree and
+repairs timing around it, ``route.tcl`` routes, and ``finish.tcl`` fills the
+rows and writes the final database, DEF and netlist. ``scripts/gds_merge.py``
+then streams the GDS, and ``scripts/clock_report.tcl`` measures the tree of
+``clk`` on a saved database. Each session reads the database of the one
+before, as the earlier steps do.
+
+Corners and wire values
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the clock tree on, every session loads two corners. The slow corner
+(``sky130_fd_sc_hd__ss_100C_1v60``) binds setup and the fast one
+(``sky130_fd_sc_hd__ff_n40C_1v95``) binds hold. The SRAMs have their typical
+view in both. Estimates use the platform's layer values, but the via
+resistances are those of the technology LEF (3.41 ohm for ``via2`` and
+``via3``, 0.38 ohm for ``via4``). The platform's table gives ``via3`` and
+``via4`` a ninth and a sixtieth of these, and ``set_layer_rc`` writes its
+values into the database, where extraction reads them too. With the table's
+values a routed tree read about 0.5 ns faster and 0.5 ns less skewed than the
+same layout read from its DEF. After detailed routing the wires are extracted with the
+kit's max rules for the slow corner and its min rules for the fast one.
+
+The port budgets follow the tree. ``cts.tcl`` sets ``::clock_tree_built`` to
+1 and reads the SDC again once the tree is built, and the later sessions set
+it before they read the SDC.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the one described under *Floorplan, power grid, placement and
+clock tree*, with these changes:
+
+- The spine has a stage every 1,000 um (``trunk_step``). A single spine net
+  of 2.9 mm reached the east channel with 1.4 ns of slew at the slow corner.
+  The router jogs it from met3 to met4 and back about every 14 um, and its
+  resistance came to 2.5 kohm.
+- Every channel has one head for its rib and a head for the clock gates in
+  each half of the band that has any. One gate head for the matcher and
+  RANSAC gates drove 0.5 pF and left 0.64 ns of slew at the gate copies.
+- Arrivals for the balancing are taken on global routes. On placement
+  estimates the deep rib between the keypoint and map columns looked early,
+  was delayed, and then arrived last once routed.
+- A tap is delayed while all its sinks arrive more than 0.3 ns before the
+  latest sink, for up to 10 rounds.
+- The tree builder clocks the keypoint SRAMs up to 0.9 ns before the latest
+  sink, which helps their read paths. An SRAM clock pin that arrives more than 0.3 ns before the
+  latest sink therefore gets a ``clkbuf_4`` of its own, unless its tap is
+  delayed in the same round.
+
+Timing is then repaired on placement estimates, setup with a margin of
+0.05 ns and hold with a margin of 0.1 ns, and the cells are legalised.
+``conb_1`` keeps one free site on each side in every legalisation.
+
+Routing
+~~~~~~~
+
+``route.tcl`` routes signals and clocks on met1 to met4 in this order:
+
+#. Global route with the layer adjustments below.
+#. A buffer on every port whose net reaches a cell that is neither a buffer
+   nor an inverter. Timing repair joined logic straight to some ports, which
+   sign-off does not accept. These buffers are ``dont_touch``.
+#. Design repair, setup repair and hold repair on global routes, with the
+   margins of the clock stage, and an incremental global route.
+#. Antenna repair with ``sky130_fd_sc_hd__diode_2`` at a ratio margin of 30%.
+#. 20 pF of decap cells where the static drop of ``VDD`` is largest. The
+   capacitance of each decap cell is taken as the gate area of its two
+   devices at 8.3 fF/um2 (``decap_12`` 55.8 fF, ``decap_3`` 7.0 fF).
+#. Detailed routing, which starts only if every clock has at least -0.1 ns of
+   setup slack at the slow corner and -0.05 ns of hold slack at the fast one
+   on global routes, and which stops after 40 iterations.
+
+The script writes ``route.odb`` and ``route.def`` before extraction, which
+drops the router's patches, and ends with an error if the router or
+``check_antennas`` leaves any violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - met1
+     - met2
+     - met3
+     - met4
+   * - capacity removed for global routing
+     - 0.45
+     - 0.1
+     - 0.1
+     - 0.0
+
+The vertical layers keep more capacity than met1 because of the north channel
+between the keypoint and map columns. It carries port 0 of both macros, whose
+``dout0`` of the keypoint SRAM is captured in the band, and a quarter of the
+bus pins. With 0.35 on met2 and 0.1 on met4, 1,425 tracks on 583 gcell edges
+went over the adjusted capacity, all of them in that channel, although every
+edge still had free tracks. The met4 straps are already blockages to the
+router, so met4 needs no further cut.
+
+Finish and GDS
+~~~~~~~~~~~~~~
+
+``finish.tcl`` fills the rows with ``fill_8`` to ``fill_1``, adds metal fill
+by the platform's ``fill.json`` on met2 to met5 (met1 holds the rails and gets
+none), and writes ``final.odb``, ``final.def`` and ``final.v`` in the layout
+folder. It then reports the extracted timing at both corners.
+
+``scripts/gds_merge.py`` reads the final DEF with the LEF views and replaces
+each cell by its layout from the kit: the standard cells from
+``sky130_fd_sc_hd.gds`` in ``$PDK_ROOT`` and each SRAM from its own GDS. Cells
+that the libraries bring but the design does not use are dropped, and a cell
+left without a layout stops the script. A copy of the platform's KLayout
+technology is written beside the GDS, with absolute LEF paths (relative ones
+count from the DEF's folder, and vias are lost without one) and with the fill
+layers of the kit added to its map. The pins of the block are copied from
+datatype 16 to datatype 20, so that the wires that end on them are whole
+metal. Metal fill is moved from the reader's own cell into the top cell. ::
+
+    $PYTHON_EXE scripts/gds_merge.py --def LAYOUT/final.def --out LAYOUT/final.gds
+
+Given an empty folder for the macro layouts (``--gds-dir``), it stops with
+``no layout for 3 cells`` and names the three SRAM masters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF fill on
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - GDS layer
+     - 36/28
+     - 41/28
+     - 34/28
+     - 51/28
+     - 59/28
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` loads the slow corner and a database
+(``CLOCK_DB``, a ``.odb`` or a ``.def``), extracts the wires with the kit's
+max rules if the clock nets are routed and estimates them on the placement
+otherwise. The insertion delay is the latest late arrival of the rising edge
+of ``clk`` over every flop clock pin and every SRAM clock pin, and the skew
+is that less the earliest late arrival. Lockup latches and clock gates are
+no sinks. The report goes to ``reports/clock_DATABASE.rpt`` in the layout
+folder, with the arrival at each SRAM clock pin. The script exits with 1 if
+the insertion delay is over 4.0 ns or the skew over 0.7 ns, if the clock is
+missing or ideal, if it reaches no flop or misses an SRAM clock pin, or if
+``report_arrival`` has no rising edge of the clock at a sink. It runs in the
+place-and-route tool, or in OpenROAD on a DEF, with ``CLOCK_DB`` and
+``LAYOUT_DIR`` set (``CLOCK`` and ``REPORT`` pick another clock and report
+file).
+
+Run on the placed database, where every sink hangs on the clock port, it
+fails as it must::
+
+    insertion delay 64.894 ns at u_ransac.u_lane0.dx_sum_q[3]$_DFF_P_/CLK (limit 4.0)
+    earliest sink   17.224 ns at u_line_buffers.pixel_line[2].u_sram.u_macro/clk0
+    skew            47.671 ns (limit 0.7)
+    clock report: FAIL: insertion delay 64.894 ns is over 4.0 ns
+
+Results
+~~~~~~~
+
+The figures below are for the 12-lane netlist on eight threads. Setup slack
+is at ``ss_100C_1v60`` and hold slack at ``ff_n40C_1v95``, with the SDC's
+derates. Up to global routing they come from estimates, after detailed routing
+from extraction with the kit's rules. TNS is 0 in every column. Cell counts
+leave out taps and filler cells, and from the antenna repair on they include
+499 decap cells and 34 diodes. The routing session takes 35 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run time
+     - cells
+     - ``clk`` setup, hold (ns)
+     - ``pix_clk`` setup, hold (ns)
+     - ``hclk`` setup, hold (ns)
+   * - clock tree and repair
+     - 49 s
+     - 35,453
+     - 0.495, 0.100
+     - 9.454, 0.103
+     - 4.202, 0.115
+   * - global route
+     - 
+     - 35,453
+     - 0.362, 0.064
+     - 9.347, 0.099
+     - 4.137, 0.083
+   * - repair, antennas and decap
+     - 
+     - 36,208
+     - 1.096, 0.112
+     - 9.344, 0.122
+     - 4.004, 0.100
+   * - detailed route, extracted
+     - 35 s
+     - 36,242
+     - 0.848, 0.109
+     - 9.454, 0.090
+     - 3.995, 0.075
+   * - fill, extracted
+     - 27 s
+     - 36,242
+     - 0.845, 0.109
+     - 9.373, 0.091
+     - 3.962, 0.077
+
+Global routing ends without overflow, using 13.0% of the tracks on met1 to
+met4. The router leaves no violation after six passes and 2.13 m of wire,
+``check_antennas`` finds none, and 98 ports got a buffer. Filling places
+384,299 filler cells and 928,426 fill shapes, and the GDS takes 73 s to
+stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree of ``clk``, slow corner
+     - parasitics
+     - insertion delay
+     - skew
+   * - after balancing
+     - global routes
+     - 3.781 ns
+     - 0.271 ns
+   * - after repair
+     - placement estimates
+     - 3.775 ns
+     - 0.419 ns
+   * - after repair, late kit update
+     - placement estimates, met1 to met3 at 1.1 x capacitance
+     - 3.854 ns
+     - 0.401 ns
+   * - routed (``clock_report.tcl``)
+     - extracted, max rules
+     - 3.862 ns
+     - 0.380 ns
+
+The latest sinks are registers of ``u_core_registers`` on the rib between the
+keypoint and map columns, and the earliest are in the Hessian filter. The
+routed tree is 0.16 ns over the aim of 3.7 ns, within the limit.
+
+The sign-off checks ``slack``, ``electrical`` and ``clocks`` were run on the
+final DEF and GDS. Both modes meet setup and hold at all three corners, with
+1.137 ns of setup slack (``func`` at ``ss_100C_1v60``) and 0.085 ns of hold
+slack (``ff_n40C_1v95``). The clock check finds a mean latency of 3.47 ns and
+0.34 ns of skew on ``clk`` at the slow corner, port registers within 0.16 ns
+of the mean and at most 107 ps of clock slew at the typical corner. The
+electrical check passes but for the 188 SRAM address pins, whose 0.04 ns
+Liberty limit stands until they are listed as held to the SDC's limit; the
+worst of them sees 0.334 ns at the slow corner, against the SDC's 0.5 ns.
+Placement, routing, antenna, power, IR drop, DRC and LVS were not run on this
+layout.

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/flow.tcl
-load_stage place
+load_corner_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
 set block [ord::get_db_block]
 
 # geometry of the channels
@@ -32,7 +33,7 @@ proc trunk_stage {name x y input {cells {}}} {
   foreach master_name $cells {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master ${name}_$index]
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_out]
     $output setSigType CLOCK
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
@@ -91,9 +92,9 @@ proc spine_net_at {x} {
   return $found
 }
 
-# ribs: each channel has two heads on the spine, one for the rib that the
-# tree builder grows and one that feeds the clock gates of the channel
-# straight, so that the spine itself carries no more than twelve small inputs
+# ribs: each channel has a head on the spine for the rib that the tree
+# builder grows, and up to two more that feed the clock gates of the channel
+# straight, so that the spine carries a few small inputs only
 proc sink_key {iterm} {
   return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -105,8 +106,23 @@ set index 0
 foreach x $channels {
   dict set taps clock_rib_${index}_0/A {}
   lappend tap_nets [trunk_stage clock_rib_$index $x [expr {$spine_y - 2 * $row_height}] [spine_net_at $x] $rib_cells]
-  lappend gate_heads [trunk_stage clock_gates_$index $x [expr {$spine_y + 2 * $row_height}] [spine_net_at $x] $rib_cells]
   incr index
+}
+
+# gate heads are made as the gates are placed, one for each half of the band
+# beside a channel: a single head for the matcher and RANSAC gates drove
+# 0.5 pF and left 0.64 ns of slew at the slow corner
+proc gate_head {x y} {
+  global gate_heads channels spine_y row_height rib_cells
+  set index [nearest_channel $x]
+  set side [expr {$y < $spine_y ? "south" : "north"}]
+  if {![dict exists $gate_heads $index,$side]} {
+    set channel_x [lindex $channels $index]
+    set head_y [expr {$side eq "north" ? $spine_y + 2 * $row_height : $spine_y - 4 * $row_height}]
+    dict set gate_heads $index,$side \
+      [trunk_stage clock_gates_${index}_$side $channel_x $head_y [spine_net_at $channel_x] $rib_cells]
+  }
+  return [dict get $gate_heads $index,$side]
 }
 
 proc nearest_channel {x} {
@@ -133,6 +149,7 @@ proc centre_x {iterm} {
 # every sink but the clock gates goes to the rib of the nearest channel
 set gates {}
 set sram_pins {}
+set sram_iterms {}
 foreach sink $sinks {
   set master [[$sink getInst] getMaster]
   if {[string match *dlclkp* [$master getName]]} {
@@ -141,6 +158,7 @@ foreach sink $sinks {
   }
   if {[$master getType] eq "BLOCK"} {
     lappend sram_pins [sink_key $sink]
+    dict set sram_iterms [sink_key $sink] $sink
   }
   set nearest [nearest_channel [centre_x $sink]]
   $sink disconnect
@@ -193,7 +211,7 @@ foreach gate $gates {
       foreach pin {GATE SCE} {
         [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block "[$gate getName]_copy_$copy"]
+      set net [odb::dbNet_create $block "[$gate getName]_copy_${copy}_out"]
       $net setSigType CLOCK
       [$cell findITerm GCLK] connect $net
       lappend gate_nets $net
@@ -216,7 +234,7 @@ foreach gate $gates {
     dict set taps [$cell getName]/CLK [lmap sink $group {sink_key $sink}]
     set clock_pin [$cell findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [lindex $gate_heads [nearest_channel [microns $x]]]
+    $clock_pin connect [gate_head [microns $x] [microns $y]]
     incr copy
   }
 }
@@ -248,7 +266,7 @@ proc clock_arrivals {clock} {
   set head "($clock ^) r "
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
     set at [string first $head $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
       dict set arrivals [get_full_name $pin] [list $early $late]
@@ -259,12 +277,24 @@ proc clock_arrivals {clock} {
 
 # balance: a tap whose sinks all come more than balance_window before the
 # latest sink gets one more buffer at its head, round by round; the near taps
-# are left early by up to that window
-estimate_parasitics -placement
+# are left early by up to that window. Arrivals are taken on global routes,
+# because placement estimates saw the deep rib of the matcher early by 0.4 ns
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set sram_clock_pins {}
+foreach pin [all_registers -clock $tree_clock -clock_pins] {
+  if {[get_full_name $pin] in $sram_pins} {
+    dict set sram_clock_pins [get_full_name $pin] $pin
+  }
+}
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set arrivals [dict map {pin times} [clock_arrivals $tree_clock] {lindex $times 1}]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set added 0
+  set delayed {}
   dict for {head keys} $taps {
     set times {}
     foreach key $keys {
@@ -281,17 +311,31 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       set name clock_balance_${round}_$added
       set inst [$block findInst [file dirname $head]]
       set box [$inst getBBox]
-      insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $head] -buffer_name $name -net_name $name \
+      insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $head] -buffer_name $name -net_name ${name}_out \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]]
+      lappend delayed {*}$keys
+      incr added
+    }
+  }
+
+  # the tree builder clocks an SRAM early where its read paths gain; a pin
+  # more than balance_window early gets a buffer of its own
+  dict for {key pin} $sram_clock_pins {
+    if {$key ni $delayed && [dict get $arrivals $key] < $latest - $balance_window} {
+      set name clock_balance_${round}_$added
+      set box [[dict get $sram_iterms $key] getBBox]
+      insert_buffer -buffer_cell $balance_cell -load_pins $pin -buffer_name $name -net_name ${name}_out \
         -location [list [microns [$box xMin]] [microns [$box yMin]]]
       incr added
     }
   }
-  puts "balance round $round: [format %.3f $latest] ns latest, $added taps delayed"
+  puts "balance round $round: [format %.3f $latest] ns latest at [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1], $added taps delayed"
   if {$added == 0} {
     break
   }
   detailed_placement
-  estimate_parasitics -placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 }
 check_placement
 
@@ -323,20 +367,31 @@ proc report_tree {label} {
 }
 
 file mkdir $build_dir/reports
-report_tree placement
-report_stage cts
-save_stage cts
+report_tree global_routes
+
+# port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# repair: setup is bound by the slow corner and hold by the fast one
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_tree repaired
 
 # the late kit update adds a tenth to the capacitance of met1 to met3
 load_layer_rc $late_cap_scale $late_cap_layers
 estimate_parasitics -placement
-report_tree placement_late_cap
-
-# the same on global routes, which go round the macros
+report_tree repaired_late_cap
 load_layer_rc 1.0 {}
-global_route -allow_congestion
-estimate_parasitics -global_routing
-report_tree global_routes
-load_layer_rc $late_cap_scale $late_cap_layers
-estimate_parasitics -global_routing
-report_tree global_routes_late_cap
+load_cut_resistance
+estimate_parasitics -placement
+
+report_stage cts
+report_corner_timing cts
+save_stage cts

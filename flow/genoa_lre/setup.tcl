@@ -123,16 +123,58 @@ set tree_buffers {
   sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_16
 }
-set trunk_step 3000.0
+set trunk_step 1000.0
 set cluster_size 24
 set cluster_diameter 60.0
 set gate_group_size 120
 set balance_cell sky130_fd_sc_hd__clkbuf_4
-set balance_window 0.45
+set balance_window 0.3
 set balance_step 0.2
-set balance_rounds 6
+set balance_rounds 10
 set latency_limit 4.0
 set skew_limit 0.7
 set late_cap_scale 1.1
 set late_cap_layers {met1 met2 met3}
 
+# clock tree repair, routing and finish: corners and margins
+set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set slow_rc_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+set setup_margin 0.05
+set hold_margin 0.1
+
+# global routing: capacity taken off each layer. The vertical layers keep more
+# than the usual 0.35 and 0.1, because the north channel between the keypoint
+# and map columns carries port 0 of both macros and a share of the bus pins
+set route_adjustments {met1 0.45 met2 0.1 met3 0.1 met4 0.0}
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
+
+# decap capacitance in pF is the gate area of the cell's two devices at 8.3 fF/um2
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 0.0558
+  sky130_fd_sc_hd__decap_8 0.0341
+  sky130_fd_sc_hd__decap_6 0.0232
+  sky130_fd_sc_hd__decap_4 0.0124
+  sky130_fd_sc_hd__decap_3 0.0070
+}
+set decap_target 20.0
+
+# detailed routing starts only within these slacks on global routes, and
+# stops after route_iterations passes
+set route_setup_floor -0.1
+set route_hold_floor -0.05
+set route_iterations 40
+
+# finish
+set filler_cells {
+  sky130_fd_sc_hd__fill_8
+  sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_1
+}
+set metal_fill_rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
+set metal_fill 1

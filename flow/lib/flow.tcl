@@ -1,7 +1,63 @@
 # the SRAM views are read from copies made at run time; the LEF copies are
 # returned for a session that starts from the netlist
 proc read_timing_views {} {
-  global build_dir sram_lefs sram_libs sram_antenna_gate_area slow_lib
+  global slow_lib
+  lassign [sram_view_copies] lefs libs
+  read_liberty $slow_lib
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  return $lefs
+}
+
+# the slow corner with the platform's wire values, for setup, and the fast one
+# for hold; the SRAMs have a typical view only, which serves both
+proc read_corner_views {} {
+  global slow_lib fast_lib
+  define_corners slow fast
+  lassign [sram_view_copies] lefs libs
+  read_liberty -corner slow $slow_lib
+  read_liberty -corner fast $fast_lib
+  foreach lib $libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+  return $lefs
+}
+
+proc load_corner_stage {stage} {
+  global build_dir sdc_file thread_count
+  read_corner_views
+  read_db $build_dir/$stage.odb
+  read_sdc $sdc_file
+  load_layer_rc 1.0 {}
+  load_cut_resistance
+  set_thread_count $thread_count
+}
+
+# the technology LEF's via resistances in place of the platform's table, whose
+# via3 and via4 values are a ninth and a sixtieth of the kit's; set_layer_rc
+# writes them into the database, where extraction reads them as well
+proc load_cut_resistance {} {
+  global tech_lef
+  set in [open $tech_lef]
+  set layer ""
+  set cut 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  close $in
+}
+
+# copies of the SRAM LEFs and Liberty files, returned as a list of the two lists
+proc sram_view_copies {} {
+  global build_dir sram_lefs sram_libs sram_antenna_gate_area
   set view_dir $build_dir/views
   file mkdir $view_dir
   set lefs {}
@@ -37,12 +93,7 @@ proc read_timing_views {} {
     close $out
     lappend libs $copy
   }
-
-  read_liberty $slow_lib
-  foreach lib $libs {
-    read_liberty $lib
-  }
-  return $lefs
+  return [list $lefs $libs]
 }
 
 proc load_stage {stage} {
@@ -271,6 +322,51 @@ proc report_stage {stage} {
   }
   close $out
   set in [open $report_dir/$stage.rpt]
+  puts [read $in]
+  close $in
+}
+
+# worst and total negative slack of a path group at one corner, for setup (max)
+# or hold (min)
+proc scene_slacks {group scene delay} {
+  set worst ""
+  set total 0.0
+  foreach end [find_timing_paths -scene $scene -path_delay $delay -path_group [list $group] \
+      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total]
+}
+
+proc report_corner_timing {stage} {
+  global build_dir
+  file mkdir $build_dir/reports
+  set out [open $build_dir/reports/${stage}_timing.rpt w]
+  puts $out [format "%-14s %-6s %-6s %10s %10s" group corner check wns tns]
+  set groups [lmap clock [all_clocks] {get_name $clock}]
+  lappend groups asynchronous {path delay}
+  foreach group $groups {
+    foreach scene {slow fast} {
+      foreach {delay check} {max setup min hold} {
+        if {[catch {scene_slacks $group $scene $delay} slacks]} {
+          continue
+        }
+        lassign $slacks worst total
+        if {$worst eq ""} {
+          continue
+        }
+        puts $out [format "%-14s %-6s %-6s %10.3f %10.3f" [string map {" " _} $group] $scene $check $worst $total]
+      }
+    }
+  }
+  close $out
+  set in [open $build_dir/reports/${stage}_timing.rpt]
   puts [read $in]
   close $in
 }
