@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop clean FORCE
+.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -60,6 +60,29 @@ $(LAYOUT)/cts.inputs: $(LAYOUT)/place.odb FORCE
 $(LAYOUT)/cts.odb: $(LAYOUT)/cts.inputs
 	$(call run_layout,cts)
 
+$(LAYOUT)/route.inputs: $(LAYOUT)/cts.odb FORCE
+	@scripts/stamp $@ $(LAYOUT)/cts.odb $(FLOW_COMMON) flow/$(TOP)/route.tcl
+
+$(LAYOUT)/route.odb: $(LAYOUT)/route.inputs
+	$(call run_layout,route)
+
+$(LAYOUT)/final.inputs: $(LAYOUT)/route.odb FORCE
+	@scripts/stamp $@ $(LAYOUT)/route.odb $(FLOW_COMMON) flow/$(TOP)/finish.tcl
+
+$(LAYOUT)/final.odb: $(LAYOUT)/final.inputs
+	$(call run_layout,finish)
+
+# GDS of the final layout, with the kit's cell and macro layouts merged in
+$(LAYOUT)/final.gds: $(LAYOUT)/final.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(LAYOUT)/final.def --out $@ > $(LAYOUT)/gds_merge.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/gds_merge.log; exit 1; }
+
+# insertion delay and skew at the slow corner, over flops and SRAM clock pins
+clock-report: $(LAYOUT)/final.odb
+	LAYOUT_DIR=$(abspath $(LAYOUT)) CLOCK_DB=$(abspath $(LAYOUT))/final.odb $(PNR_CMD) scripts/clock_report.tcl > $(LAYOUT)/clock_report.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/clock_report.log; exit 1; }
+	tail -8 $(LAYOUT)/clock_report.log
+
 define run_layout
 	mkdir -p $(LAYOUT)
 	LAYOUT_DIR=$(abspath $(LAYOUT)) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC_FLOW)) \
@@ -68,6 +91,8 @@ define run_layout
 endef
 
 floorplan: $(LAYOUT)/pdn.odb
+route: $(LAYOUT)/route.odb
+gds: $(LAYOUT)/final.gds
 place: $(LAYOUT)/place.odb
 cts: $(LAYOUT)/cts.odb
 

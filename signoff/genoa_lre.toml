@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/genoa_lre/synth/genoa_lre.v"
-def = "build/genoa_lre/final/genoa_lre.def"
-gds = "build/genoa_lre/final/genoa_lre.gds"
+def = "build/genoa_lre/layout/final.def"
+gds = "build/genoa_lre/layout/final.gds"
 
 [[mode]]
 name = "func"

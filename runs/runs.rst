@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is at the slow
+corner (ss, 1.60 V, 100 C) for setup and at the fast corner (ff, 1.95 V,
+-40 C) for hold, on ``clk``, from the flow's own reports unless the row says
+sign-off. Area is the placed standard-cell count without taps, fill and
+decap. Slack on paths through the SRAMs rests on their typical-only timing
+views and is an estimate. A record of each run that decided something is
+linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - router violations
+     - placed cells
+   * - :doc:`01_first_synthesis`
+     - 12 lanes
+     - synthesis
+     - estimate only
+     - 
+     - 
+     - 
+     - 
+     - 21,635 synthesised
+   * - :doc:`02_first_placement`
+     - 12 lanes
+     - placement, tree-only clock trial, global route
+     - +0.780
+     - 0
+     - not run
+     - 0
+     - 
+     - 34,172
+   * - :doc:`03_lane_count`
+     - 8, 12, 16 lanes
+     - synthesis, trial placement
+     - +0.03 (16 lanes, trial)
+     - 
+     - 
+     - 
+     - 
+     - 26,307 and 28,101 (no tree or taps)
+   * - :doc:`04_first_route`
+     - 12 lanes
+     - GDS; sign-off slack, electrical and clocks
+     - +1.137 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0
+     - 36,242
+   * - :doc:`05_sixteen_lanes`
+     - 16 lanes
+     - GDS
+     - +0.866
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 37,689
