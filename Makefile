@@ -129,8 +129,10 @@ scan-shift: $(LAYOUT)/place.odb
 	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --work $(BUILD)/scan --threads $(TOOL_THREADS)
 
-pictures: $(LAYOUT)/place.odb
+pictures: $(LAYOUT)/final.odb
 	LAYOUT_DIR=$(abspath $(LAYOUT)) STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
+	LAYOUT_DIR=$(abspath $(LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
+	cp $(LAYOUT)/pictures/final.png doc/layout.png
 
 # the RTL's function: lock, design description and testbench
 function:
