@@ -128,8 +128,9 @@ Transform port
 
 A result is held on ``xf_a`` to ``xf_inliers`` with ``xf_valid`` high until a
 rising edge of ``clk`` with ``xf_ready`` high takes it. The data does not
-change while ``xf_valid`` is high. If the next result is ready while the
-current one is still held, the next one is dropped, ``RESULT_DROPS`` counts it
+change while ``xf_valid`` is high. A result that is ready in the cycle in
+which ``xf_ready`` takes the held one follows it at once. If the next result
+is ready while the current one is still held, the next one is dropped, ``RESULT_DROPS`` counts it
 and ``IRQ_STATUS.result_dropped`` is set. ``xf_valid`` is low while ``rst_n``
 is low and after it.
 
@@ -147,6 +148,14 @@ is in the core domain and is reached through a handshake, which adds wait
 states (about eight ``hclk`` cycles). A core access while the core is in reset
 gets an ERROR response. An access that is in progress when the core is reset
 ends with ERROR, and a write in it may or may not have been made.
+
+A wrong size, an address with ``haddr[1:0]`` not 0, an unmapped address in
+the bus register window and a write to a read-only bus register get the
+ERROR response at once. Other core-window faults (an unmapped core address, a
+write to a read-only core register or to the keypoint table, a refused map
+write) get it after the handshake's wait states. A core access in the first
+cycle after ``hresetn`` rises waits four more ``hclk`` cycles while the
+core's state is sampled again, and is then served.
 
 Address map
 ~~~~~~~~~~~
@@ -210,6 +219,10 @@ Bus registers
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both 1.
 ``IRQ_STATUS.core_reset`` is set when the core is seen going into reset.
+``BUS_STATUS.core_up`` rises 15 ``clk`` cycles after the core leaves reset.
+Core events are not recorded in ``IRQ_STATUS`` until ``core_up`` has been
+seen for 3 ``hclk`` cycles, nor while ``hresetn`` is low. A bit that is set
+and cleared in the same cycle stays set.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -292,7 +305,10 @@ All are cleared to the reset value by ``rst_n``.
      - 8:0 last result's inlier count
 
 Unused bits read 0 and writes to them are ignored. ``CONTROL.map_ready`` is
-set and cleared by software, and cleared by ``rst_n``.
+set and cleared by software, and cleared by ``rst_n``. ``FRAME_COUNT`` and
+``LAST_A`` to ``LAST_INLIERS`` follow every result, including one that is
+dropped at the transform port; ``LAST_FRAME`` follows every registered
+frame.
 
 Where requests meet
 -------------------
@@ -315,6 +331,8 @@ Where requests meet
    * - keypoint table read while a frame is being registered (``matching``
        or ``ransac``)
      - ERROR, no data
+   * - keypoint table read waiting for the port when matching starts
+     - ERROR, no data
    * - keypoint table read while the detector writes a keypoint
      - the detector's write goes first and the read waits a cycle; the table
        holds the newest frame's keypoints as far as detected
@@ -330,7 +348,10 @@ Where requests meet
    * - line of other than 1,024 pixels, more than 512 lines, or a new
        ``pix_sof`` inside a frame
      - the frame is bad: skipped with no result, counted in ``SKIP_COUNT``,
-       ``frame_skipped`` is set; the new ``pix_sof`` starts a new frame
+       ``frame_skipped`` is set; the new ``pix_sof`` starts a new frame.
+       Keypoint writes stop at the fault. A frame is found to have more than
+       512 lines when its 512th line ends without ``pix_eof``. A frame that
+       is both bad and overrun counts as bad.
    * - pixel FIFO full
      - cannot happen while both domains run; pixels that find the FIFO
        closed are dropped and counted in ``PIXEL_DROPS``
