@@ -98,7 +98,7 @@ reason = "FIFO words are read only once the synchronised Gray write pointer show
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.access_write", "u_ahb_slave.access_address", "u_ahb_slave.access_write_data"]
+from = ["u_ahb_slave.access_write", "u_ahb_slave.request_address", "u_ahb_slave.access_write_data"]
 to = ["u_core_registers.held_write", "u_core_registers.held_address", "u_core_registers.held_write_data"]
 reason = "held stable by the bus side while its request is high, and taken by the core on the synchronised request"
 
