@@ -18,14 +18,20 @@ sdc = ["constraints/genoa_lre_shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+# the layout's run-time copy of the kit's view, with a gate area on every input so that antennas into the macro are judged
+lef = "build/genoa_lre/layout/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+# the layout's run-time copy of the kit's view, with a gate area on every input so that antennas into the macro are judged
+lef = "build/genoa_lre/layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# the layout's run-time copy of the kit's view, with a gate area on every input so that antennas into the macro are judged
+lef = "build/genoa_lre/layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -19,7 +19,9 @@ set thread_count 8
 # kit
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# the cell views that sign-off reads; they give input pins a diffusion area,
+# and antennas judged with the kit's own LEF alone were missed at sign-off
+set cell_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_masters {
   sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -124,9 +126,18 @@ set tree_buffers {
   sky130_fd_sc_hd__clkbuf_16
 }
 set trunk_step 1000.0
+set trunk_width *2
+set trunk_spacing *2
 set cluster_size 24
 set cluster_diameter 60.0
+set tree_skew 0.2
 set gate_group_size 120
+set gate_group_span 300.0
+set gate_head_size 8
+set gate_head_span 600.0
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_size 26
+set leaf_span 100.0
 set balance_cell sky130_fd_sc_hd__clkbuf_4
 set balance_window 0.3
 set balance_step 0.2
