@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report clean FORCE
+.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -120,6 +120,23 @@ check-floorplan: $(LAYOUT)/place.odb
 
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --only macros,pin_sides --def tests/cases/floorplan_flipped_macro/placed.def
+
+# hand-off views: the timing model of each corner in a session of its own, then
+# the abstract, netlists, constraints and layout, and a check of every view
+HANDOFF := $(LAYOUT)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(HANDOFF)/$(TOP)_%.lib: $(LAYOUT)/final.odb flow/$(TOP)/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(HANDOFF)
+	LAYOUT_DIR=$(abspath $(LAYOUT)) HANDOFF_CORNER=$* $(PNR_CMD) flow/$(TOP)/handoff.tcl > $(LAYOUT)/handoff_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/handoff_$*.log; exit 1; }
+	$(STAGE_LOG_CHECK) $(LAYOUT)/handoff_$*.log
+
+handoff: $(LAYOUT)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+	LAYOUT_DIR=$(abspath $(LAYOUT)) $(PNR_CMD) flow/$(TOP)/handoff.tcl > $(LAYOUT)/handoff.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/handoff.log; exit 1; }
+	$(STAGE_LOG_CHECK) $(LAYOUT)/handoff.log
+	tail -15 $(LAYOUT)/handoff.log
 
 # scan shift through every chain of a netlist with stitched chains
 SCAN_NETLIST ?= $(LAYOUT)/place.v

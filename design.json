@@ -29,24 +29,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "pix_clk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "genoa_lre_tb",
-    "files": ["tb/genoa_lre_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/genoa_lre_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "defines": {"LANES": "16"},
+    "defines": {
+      "LANES": "16"
+    },
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=short",
+      "+test=draws",
+      "+test=degenerate",
+      "+test=bad",
+      "+test=overrun",
+      "+test=reset_core",
+      "+test=reset_pixel",
+      "+test=reset_bus",
+      "+test=bus",
+      "+test=output"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/genoa_model.py",
@@ -56,7 +100,18 @@
     "sky130_sram_2kbyte_1rw1r_32x512_8"
   ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/genoa_lre/setup.tcl", "sdc": ["constraints/genoa_lre_func.sdc"]},
-  "goal": {"figure": "bench_max_post_match_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/genoa_lre/setup.tcl",
+    "sdc": [
+      "constraints/genoa_lre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_post_match_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
