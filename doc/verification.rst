@@ -566,3 +566,295 @@ about 168.
 In ``draws`` the descriptors of the four frames differ from one another by at
 least 10 bits at every grid position, so an entry written for one frame never
 comes within ``MAX_DISTANCE`` of another frame's keypoint at the same place.
+
+Testbench
+---------
+
+The top-level testbench, ``tb/genoa_lre_tb.sv``, was written from
+:doc:`specification` and :doc:`interface` and checks the block at its ports
+against the case files. It holds one instance, ``dut``, with no parameter
+override. The macro ``LANES`` (12 unless defined, set by the bench defines in
+``design.json``) must equal the design's lane count, because it sets the
+matching time that the latency figure leaves out. The workload run checks it
+by timing ``STATUS.matching``.
+
+Each run is selected with ``+test=NAME``. A run ends with ``BENCH PASS``, or
+with ``BENCH FAIL`` after printing every failed check with its time, core
+cycle, case and frame. A watchdog ends a run that is still going after 8 to
+16 ms of simulated time, and a result that has not come 20,000 cycles after
+the latency limit fails the run at once.
+
+Clocks and drive
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - first edge
+   * - ``clk``
+     - ``+period_ns`` (12.5 ns)
+     - 3.217 ns
+   * - ``pix_clk``
+     - 25.002 ns
+     - 7.391 ns
+   * - ``hclk``
+     - 19.998 ns
+     - 1.113 ns
+
+The pixel and bus clocks are 0.01% off their nominal periods, so their phase
+against the core clock drifts through every alignment within each frame.
+
+Inputs change on falling edges, and outputs are taken at rising edges by
+always blocks. A task that waits on a rising edge can be resumed by the
+simulator after that edge's register updates, so it never reads outputs
+directly. Resets are asserted asynchronously in mid-cycle. ``hresetn`` and
+``pix_rst_n`` are released at a falling edge together with the first
+transfer or pixel, which the next rising edge takes.
+
+The bench has four parts:
+
+* A pixel engine that sends a frame from its ``frame<N>.hex`` with blank
+  cycles before it, an optional cut after a given pixel count (no
+  ``pix_eof``), the short line given in ``frames.hex``, and optional idle
+  cycles inside lines.
+* An AHB-Lite master that runs a list of transfers back to back (address
+  phase of one in the data phase of the last), or one at a time, with
+  ``hready`` taken from ``hreadyout``. The list may hold IDLE transfers with
+  ``hsel`` high, other sizes, and other ``hprot`` and ``hburst`` values. A
+  transfer with no response in 4,000 cycles fails.
+* A transform sink whose ``xf_ready`` is always high, pseudo-random (high one
+  cycle in four), or held low.
+* Monitors for the bus responses, the transform port and the frame ends.
+
+Checks
+~~~~~~
+
+These hold in every run:
+
+* Each result on the transform port equals the expected ``a`` to ``f`` and
+  inlier count of the frame it belongs to, and comes only for a frame that
+  the scenario expects to register. A result for a bad, overrun, ignored or
+  abandoned frame fails.
+* While ``xf_valid`` is high and ``xf_ready`` low, ``xf_valid`` stays high
+  and the data does not change. ``xf_valid`` is low while ``rst_n`` is low.
+* After each registered frame, its keypoint table read over the bus
+  (``0x2000 + 8n + 4w``, ``n`` below ``K``) equals ``table<N>.hex``, and
+  ``LAST_FRAME``, ``LAST_A`` to ``LAST_INLIERS``, ``FRAME_COUNT``,
+  ``SKIP_COUNT`` and ``IRQ_STATUS.result`` (then cleared) are as expected.
+  The table must be read before the next frame can write keypoints, 16 lines
+  after its start, or the run fails.
+* Bus responses: a transfer with no data phase in progress sees OKAY with no
+  wait, an ERROR takes exactly two cycles, and every response is OKAY or
+  ERROR as the transfer requires.
+* At the end, ``FRAME_COUNT``, ``SKIP_COUNT``, ``RESULT_DROPS`` and
+  ``PIXEL_DROPS`` hold their expected totals and no phase bit of ``STATUS``
+  is set.
+
+Every run that registers a frame prints ``FIGURE post_match_cycles N``. For
+each registered frame the bench counts core clock cycles from the
+``pix_clk`` edge that takes ``pix_eof`` to the ``clk`` edge where
+``xf_valid`` is first seen high, less ``ceil(K / LANES) x 512``. A frame over
+10,000 fails, and the figure is the largest in the run.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case and frames
+     - what it tests
+     - review
+   * - ``workload``
+     - ``workload`` 0, at the rated clocks
+     - full 1,024 x 512 frame with ``K`` = 256, ``xf_ready`` high; the
+       activity for power; matching time against ``LANES``
+     - R6
+   * - ``short``
+     - ``short`` 0, 1, 2, 0, 1, with 0, 3 and 7 blank lines and then
+       30,000 core cycles between them
+     - each frame's thresholds are written in the last line of the frame
+       before, and every frame gives its own result
+     - R4
+   * - ``draws``
+     - ``draws`` 0 to 3, two blank lines apart
+     - ``M`` = 3 with keypoint 0, ``M`` = 4, ``M`` = 24, ``K`` = 12; latency
+       of each frame, and the next frame is not overrun
+     - R1, C1
+   * - ``degenerate``
+     - ``degenerate`` 0 and 1, with idle cycles inside lines
+     - collinear samples and a sample whose ``b`` overflows give the
+       identity with a count of 0
+     - R5
+   * - ``bad``
+     - ``bad`` 0 (short line), 2 cut by the start of 1, then 1
+     - bad frames skipped, ``SKIP_COUNT`` bad count, ``frame_skipped`` and
+       ``irq``; the good frame after them registers
+     -
+   * - ``overrun``
+     - ``overrun`` 0, then 1 at once, then 1 again
+     - frame 1 ends during frame 0's registration and is overrun; frame 0
+       registers; frame 1 registers once the core is free
+     - C3
+   * - ``reset_core``
+     - ``short`` 0, 1, 0 (part), 2 (part), 0
+     - ``rst_n`` during registration with a result held, during a map write
+       and during a frame; ERROR while in reset, ``core_reset`` and ``irq``,
+       reset values, the first access after ``core_up``, a frame ignored
+       without a map, ``PIXEL_DROPS``, map reload and a frame registered
+     - R2, C5
+   * - ``reset_pixel``
+     - ``short`` 0, 1 (part), 2
+     - ``pix_rst_n`` in frame 1 while frame 0 is registered: frame 1 bad,
+       frame 0 unaffected; a ``pix_sof`` at the first ``pix_clk`` edge after
+       the release is ignored and one at the 8th starts frame 2
+     - R2
+   * - ``reset_bus``
+     - ``short`` 0, 1
+     - ``hresetn`` during a core access, in a frame and in registration; a
+       NONSEQ write in the first ``hclk`` cycle after it, read back; core
+       state and results kept
+     - R2
+   * - ``bus``
+     - ``short`` 0, 0 (part)
+     - reset values, every register read and written, read-only, unmapped
+       and wrong-size ERRORs, table writes, a pipelined mix, the whole map
+       read back, map writes locked, map reads and table ERRORs during
+       matching and RANSAC, ``map_ready`` cleared while matching,
+       ``IRQ_ENABLE``, W1C and ``irq``, a frame ignored with ``enable`` low
+     -
+   * - ``output``
+     - ``short`` 0, 1, 2
+     - ``xf_ready`` held low over two frames: the first result held, the
+       second dropped and counted, ``result_dropped``, ``STATUS.result_held``;
+       the third delivered after release
+     -
+
+The ``overrun`` run slows ``clk`` to 1.25 times its period while frame 1
+arrives, so that frame 1 ends inside frame 0's registration at any lane
+count. No other run changes a clock. ``+pixel_start_edge=N`` moves the
+second ``pix_sof`` of ``reset_pixel`` to edge ``N`` after the release (8
+unless given), to find where a design starts to accept pixels.
+
+The bench takes these readings of the interface:
+
+* Pixels that arrive while ``pix_rst_n`` is low, or before the 8th edge after
+  it rises, are ignored and not counted in ``PIXEL_DROPS``.
+* After a core reset in mid-frame, ``PIXEL_DROPS`` lies between the pixels
+  that arrived while ``rst_n`` was low less 8 and the same count plus 64.
+* At power-up ``rst_n`` is released before ``hresetn``, and ``IRQ_STATUS``
+  then reads 0.
+
+Results
+~~~~~~~
+
+Build and run from the project root:
+
+.. code-block:: none
+
+   verilator --binary --timing -Wno-fatal -DLANES=16 --top-module genoa_lre_tb \
+     -DFUNCTIONAL -DUNIT_DELAY= tb/genoa_lre_tb.sv rtl/*.v tb/models/*.v \
+     $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+     $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+   obj_dir/Vgenoa_lre_tb +test=workload +period_ns=12.5
+
+The build takes about 8 minutes. The runs below were made on the RTL at 16
+lanes, one at a time. The times are wall-clock seconds with the SRAM models
+of ``tb/models/``, and with a copy of them without their ``#1`` and ``#3``
+delays, which gives the same values at every rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - post_match_cycles
+     - seconds
+     - seconds, models without delays
+   * - ``workload``
+     - pass
+     - 8,762
+     - 19.0
+     - 8.6
+   * - ``short``
+     - pass
+     - 8,232
+     - 9.4
+     - 4.7
+   * - ``draws``
+     - pass
+     - 8,762
+     - 10.1
+     - 4.7
+   * - ``degenerate``
+     - pass
+     - 8,221
+     - 14.8
+     - 5.7
+   * - ``bad``
+     - pass
+     - 8,220
+     - 4.7
+     - 2.2
+   * - ``overrun``
+     - pass
+     - 8,762
+     - 3.4
+     - 1.5
+   * - ``reset_core``
+     - pass
+     - 8,232
+     - 8.6
+     - 3.8
+   * - ``reset_pixel``
+     - fail
+     - 8,232
+     - 4.3
+     - 2.2
+   * - ``reset_bus``
+     - pass
+     - 8,232
+     - 3.9
+     - 1.7
+   * - ``bus``
+     - pass
+     - 8,232
+     - 3.4
+     - 1.6
+   * - ``output``
+     - pass
+     - 8,232
+     - 5.9
+     - 2.5
+   * - total
+     -
+     -
+     - 87.5
+     - 39.1
+
+At ``K`` = 256 a frame's result comes 16,954 cycles after its last pixel, of
+which 16 x 512 are matching (``STATUS.matching`` lasts about 8,220 cycles).
+The figure is below 10,000 in every frame, and ``draws`` frame 0 (``M`` = 3)
+takes no longer than the workload.
+
+``reset_pixel`` fails. The frame whose ``pix_sof`` is taken at the 8th rising
+``pix_clk`` edge after ``pix_rst_n`` rises (released at 1,504,152.7 ns, core
+cycle 120,332) is not detected and gives no result. With
+``+pixel_start_edge=9`` and later the run passes, so the design accepts
+pixels one edge later than the interface states. The run is listed in
+``tb/pending``.
+
+With the SRAM models as they are, the runs take about 88 s against the 40 s
+allowed. The models' delayed assignments account for more than half of that.
+
+Each check was seen to fail on a wrong input: a table word and a coefficient
+changed in a copy of the case files, ``K`` set to 0 (latency over 10,000),
+a registered frame marked bad (a result for a skipped frame), ``LANES`` at 12
+against the 16-lane design (matching time), and the ``reset_pixel`` start
+edge above. The check that held data stays stable was only seen to pass.
+Frame 2 of ``degenerate`` is not sent, to keep within the time allowed.
+The scan ports are held at 0 and ``scan_out`` is not checked, because a
+netlist with chains drives it.

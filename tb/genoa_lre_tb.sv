@@ -1760,6 +1760,7 @@ module genoa_lre_tb;
         load_pixels(2);
         @(negedge pix_clk);
         pix_rst_n = 1'b1;
+        note($sformatf("pix_rst_n released; pix_sof taken at rising pix_clk edges 1 and %0d after it", start_edge));
         pix_valid = 1'b1;
         pix_data = pixels[0];
         pix_sof = 1'b1;

@@ -31,13 +31,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     addr0_q <= addr0;
     din0_q <= din0;
     // read data is unknown from just after each rising edge, as at the macro
-    dout0 <= #1 {32{1'bx}};
+    dout0 <= {32{1'bx}};
   end
 
   always @(posedge clk1) begin
     csb1_q <= csb1;
     addr1_q <= addr1;
-    dout1 <= #1 {32{1'bx}};
+    dout1 <= {32{1'bx}};
   end
 
   always @(negedge clk0) begin
@@ -48,12 +48,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       end
     end
     if (!csb0_q && web0_q)
-      dout0 <= #3 mem[addr0_q];
+      dout0 <= mem[addr0_q];
   end
 
   always @(negedge clk1) begin
     if (!csb1_q)
-      dout1 <= #3 mem[addr1_q];
+      dout1 <= mem[addr1_q];
   end
 
 endmodule
