@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff clean FORCE
+.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -139,10 +139,10 @@ handoff: $(LAYOUT)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TO
 	tail -15 $(LAYOUT)/handoff.log
 
 # scan shift through every chain of a netlist with stitched chains
-SCAN_NETLIST ?= $(LAYOUT)/place.v
+SCAN_NETLIST ?= $(LAYOUT)/final.v
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
 
-scan-shift: $(LAYOUT)/place.odb
+scan-shift: $(LAYOUT)/final.odb
 	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --work $(BUILD)/scan --threads $(TOOL_THREADS)
 
@@ -154,6 +154,11 @@ pictures: $(LAYOUT)/final.odb
 # the RTL's function: lock, design description and testbench
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/function
+
+# every check of the sign-off command on the final layout, after the
+# project's own scripts
+signoff: gds clock-report check-floorplan scan-shift xprop handoff
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 # continuous integration
 test: model cases function place equiv early check-floorplan check-floorplan-bad

@@ -1772,6 +1772,10 @@ module genoa_lre_tb;
         if (!rec_thresholds[2])
           fail("thresholds of frame 2 were not written before its start");
         rec_blank[2] = 0;
+        // hand the port to the pixel engine only after edge 7, so that its
+        // first falling edge sets up the pix_sof for edge 8 whichever
+        // process the simulator runs first
+        @(posedge pix_clk);
         send_record(2);
         pixel_idle(4);
       end
