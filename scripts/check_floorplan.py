@@ -56,13 +56,13 @@ def read_lef(path, macros):
         text = handle.read()
     for match in re.finditer(r"^MACRO (\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
         name, body = match.group(1), match.group(2)
-        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-        kind = re.search(r"CLASS ([A-Z ]+?) ;", body)
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        kind = re.search(r"CLASS\s+([A-Z ]+?)\s*;", body)
         pins = {}
         for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
             pin_body = pin.group(2)
-            direction = re.search(r"DIRECTION (\w+)", pin_body)
-            use = re.search(r"USE (\w+)", pin_body)
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            use = re.search(r"USE\s+(\w+)", pin_body)
             rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
             pins[pin.group(1)] = {
                 "direction": direction.group(1) if direction else "",
