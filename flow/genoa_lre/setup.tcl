@@ -126,18 +126,11 @@ set tree_buffers {
   sky130_fd_sc_hd__clkbuf_16
 }
 set trunk_step 1000.0
-set trunk_width *2
-set trunk_spacing *2
 set cluster_size 24
 set cluster_diameter 60.0
-set tree_skew 0.2
-set gate_group_size 120
-set gate_group_span 300.0
-set gate_head_size 8
-set gate_head_span 600.0
-set leaf_cell sky130_fd_sc_hd__clkbuf_16
-set leaf_size 26
-set leaf_span 100.0
+# gate copies of at most 64 sinks keep the gated branches two tree levels
+# deep below the gate; 120 gave three levels and 4.06 ns of insertion delay
+set gate_group_size 64
 set balance_cell sky130_fd_sc_hd__clkbuf_4
 set balance_window 0.3
 set balance_step 0.2
