@@ -20,7 +20,7 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df\w*_\d+$")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df\w*_\d+$")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_\d+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 
