@@ -66,3 +66,21 @@ linked in the first column.
      - 0
      - 0
      - 37,689
+   * - :doc:`06_first_signoff`
+     - 16 lanes
+     - whole sign-off
+     - +1.138 (sign-off)
+     - 0
+     - +0.069 (sign-off)
+     - 0
+     - 0
+     - 37,246 (sign-off)
+   * - :doc:`07_second_signoff`
+     - 16 lanes
+     - GDS; whole sign-off
+     - +0.736 (flow), +0.971 (sign-off)
+     - 0
+     - +0.076 (flow), +0.089 (sign-off)
+     - 0
+     - 0
+     - 37,096
