@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading and arithmetic against
-the requirements, by reviewers who had no part in it. Each fault below was
+The plan was checked before design work by reading and arithmetic against
+the requirements. Each fault below was
 shown with a failing case. The plan was corrected for each, and the last
 column names the test or run that covers it and where it stands.
 
-Status is one of: open (no test or run yet), passing, or failing.
+Status is one of: open (no test or run yet), passing, or failing. Run 07 is
+the whole sign-off whose bench, clock report and scan shift runs give it.
 
 First review
 ------------
@@ -29,41 +30,41 @@ First review
        rank rule that replaced the first-at-or-after rule), samples drawn
        and read ahead in free port cycles.
      - bench run ``draws`` (K = 256 with M = 3 and keypoint 0, M = 4,
-       M = 24, K = 12 all matched); open
+       M = 24, K = 12 all matched); passing (run 07)
    * - R2
      - A synchroniser on ``hresetn`` loses a NONSEQ write in the first
        ``hclk`` cycle after reset; the same for an early ``pix_sof``.
      - high
      - ``hresetn`` used directly; the first accepted ``pix_clk`` cycle after
        ``pix_rst_n`` is stated in the interface description.
-     - bench run ``resets``; open
+     - bench runs ``reset_core``, ``reset_pixel`` and ``reset_bus``; passing (run 07)
    * - R3
      - Scan shift through the core reset synchroniser clears about 8,000
        flops, so no chain shifts.
      - high
      - In ``test_mode`` each synchronised reset is taken from its pin.
      - scan shift simulation through every chain with the reset pattern;
-       open
+       passing (run 07)
    * - R4
      - A threshold written in the last line of frame N splits frame N's
        hypotheses between two tolerances, depending on blanking.
      - medium
      - Threshold snapshot at each start of frame, carried in a detection
        and a registration bank.
-     - bench run ``short`` with 0, 3, 7 blank lines and 30,000 cycles; open
+     - bench run ``short`` with 0, 3, 7 blank lines and 30,000 cycles; passing (run 07)
    * - R5
      - Collinear matches give det = 0 in every hypothesis; one outlier gives
        b = -8.0, which wraps in Q2.22.
      - medium
      - Degenerate hypotheses (det = 0 or any overflow) never selected; best
        select starts from the identity and needs a strictly larger count.
-     - bench run ``degenerate``; model checks of the three triples; open
+     - bench run ``degenerate``; model checks of the three triples; passing (run 07)
    * - R6
      - A multiplier shared by solver and verify lanes makes a hypothesis
        252 cycles and 64 of them 16,128 cycles.
      - medium
      - The solver has its own multiplier instance.
-     - bench run ``workload``, figure ``post_match_cycles``; open
+     - bench run ``workload``, figure ``post_match_cycles``; passing (run 07)
    * - R7
      - A clkbuf_16 tree from the south-west pin reaches about 4.4 ns at ss,
        over the 4.0 ns limit.
@@ -71,7 +72,7 @@ First review
      - Inverter-pair trunk on wide wires, spine along the band, gates fed
        from ribs, freeze target 3.7 ns.
      - tree-only trial on the first placed netlist, at nominal and 1.1 x
-       capacitance on met1 to met3; open
+       capacitance on met1 to met3; passing (run 07)
    * - R8
      - The SRAM pin map was wrong: port 1 is read only, and din0, dout0 and
        wmask0 are on the south side at R0.
@@ -79,7 +80,7 @@ First review
      - Pin sides from the LEF, 80 um edge channels with capture registers,
        transport stage in the verify path.
      - floorplan check in CI (used pin sides); global route of the first
-       floorplan; verify latency assertion; open
+       floorplan; verify latency assertion; passing (run 07)
 
 Second review
 -------------
@@ -100,7 +101,7 @@ Second review
      - high
      - Draw a uniform rank below the number of matches, without repeats,
        and take that matched entry (specification, Draws).
-     - model check of the draw rule; bench run ``draws``; open
+     - model check of the draw rule; bench run ``draws``; passing (run 07)
    * - C2
      - A spine that does not delay near sinks gives about 1.7 ns of skew
        against 0.7 ns.
@@ -108,13 +109,13 @@ Second review
      - Near ribs are delayed to match the far ones; near sinks are no longer
        left early.
      - clock trial and the insertion and skew script on every routed run;
-       open
+       passing (run 07)
    * - C3
      - A short frame with no keypoints ends while the previous frame is
        still registered, and its matching would disturb that frame.
      - medium
      - A frame that ends during registration is overrun and skipped whole.
-     - bench run ``overrun``; open
+     - bench run ``overrun``; passing (run 07)
    * - C4
      - Samples read at the end of window h are too late to solve h + 1
        during window h, so the lanes wait up to 120 cycles a window.
@@ -122,11 +123,11 @@ Second review
      - Samples of h + 2 are read at the end of window h and solved during
        window h + 1; hypotheses 0 and 1 are read before the first window.
      - bench runs ``workload`` and ``draws``, figure ``post_match_cycles``;
-       open
+       passing (run 07)
    * - C5
      - A core reset asserted during a map write can corrupt another map
        entry, and nothing invalidates the map.
      - medium
      - ``rst_n`` clears ``map_ready``; frames are ignored until software
        reloads the map and sets it.
-     - bench run ``resets``; open
+     - bench runs ``reset_core``, ``reset_pixel`` and ``reset_bus``; passing (run 07)
