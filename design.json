@@ -89,7 +89,8 @@
       "+test=reset_pixel",
       "+test=reset_bus",
       "+test=bus",
-      "+test=output"
+      "+test=output",
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -651,6 +651,12 @@ These hold in every run:
 * At the end, ``FRAME_COUNT``, ``SKIP_COUNT``, ``RESULT_DROPS`` and
   ``PIXEL_DROPS`` hold their expected totals and no phase bit of ``STATUS``
   is set.
+* After each core reset in ``reset_core``, ``BUS_STATUS`` is read back to
+  back from the release of ``rst_n``. The first read of ``core_up`` as 1 must
+  be sampled more than 2 and at most 4 ``hclk`` periods after the 18th
+  rising ``clk`` edge after ``rst_n`` rises (two edges in the reset
+  synchroniser, the core's first edge, then 15 cycles, then two ``hclk``
+  flops).
 
 Every run that registers a frame prints ``FIGURE post_match_cycles N``. For
 each registered frame the bench counts core clock cycles from the
@@ -727,15 +733,29 @@ Runs
        ``IRQ_ENABLE``, W1C and ``irq``, a frame ignored with ``enable`` low
      -
    * - ``output``
-     - ``short`` 0, 1, 2
+     - ``short`` 2, 1, 0
      - ``xf_ready`` held low over two frames: the first result held, the
        second dropped and counted, ``result_dropped``, ``STATUS.result_held``;
-       the third delivered after release
+       the third delivered after release. The held result has ``b`` not 0,
+       so a reload while RANSAC of the next frame starts from the identity
+       shows on ``xf_b``
+     -
+   * - ``bounds``
+     - ``bounds`` 0, 1, two blank lines apart
+     - frame 0 at a tolerance of 66 (bit 6 set), with entries exactly 66
+       pixels off in ``x`` at even and odd indices (odd ``x`` at odd indices,
+       which the second verify lane counts) and matches at ``MAX_DISTANCE``
+       while frame 1's smaller distance is written in its last line; frame 1
+       with ``b`` = 2.5 in every hypothesis, inside the division's fault limit
+       but outside [-2, 2), so the identity with a count of 0
      -
 
 The ``overrun`` run slows ``clk`` to 1.25 times its period while frame 1
 arrives, so that frame 1 ends inside frame 0's registration at any lane
-count. No other run changes a clock. ``+pixel_start_edge=N`` moves the
+count. The ``bus`` run reads the map and a core register with ``clk`` at 8
+times its period and no frame in flight, so that read data must follow its
+acknowledge when the core clock is slower than ``hclk``. No other run
+changes a clock. ``+pixel_start_edge=N`` moves the
 second ``pix_sof`` of ``reset_pixel`` to edge ``N`` after the release (8
 unless given), to find where a design starts to accept pixels.
 

@@ -452,6 +452,94 @@ def case_degenerate():
     return words, frames, check
 
 
+BOUNDS_SHIFT = (-33, -2)
+BOUNDS_EDGE = (33, -2)
+BOUNDS_PAST_EDGE = (34, -2)
+BOUNDS_TOLERANCE = 0x42
+BOUNDS_DISTANCE = 6
+BOUNDS_GRID = [(40 + 71 * column, 20 + 11 * row) for row in range(3) for column in range(14)]
+
+
+def case_bounds():
+    rng = random.Random(71)
+    grid_settings = registers(30, 34, 4, BOUNDS_DISTANCE, BOUNDS_TOLERANCE, 0x6B1D)
+    triple_settings = registers(30, 128, 8, 2, 2, 0x0F0F)
+
+    # frame 0: x odd exactly where the index is odd, so lane 1 verifies those entries
+    patterns = [rng.getrandbits(20) for _ in BOUNDS_GRID]
+    pixels = dotted_frame(48, BOUNDS_GRID, [pattern_bits(word) for word in patterns])
+    query = model.register_frame(pixels, 48, [0] * 1024, grid_settings)["descriptors"]
+    inliers = [0, 1, 3, 4, 6, 9, 10, 12, 15, 16, 18, 20, 21, 24, 27, 28, 30, 33, 34, 36, 38, 39, 40, 41]
+    far_distance = {9: BOUNDS_DISTANCE, 20: BOUNDS_DISTANCE, 33: BOUNDS_DISTANCE - 1}
+    edges = [2, 7, 13, 25, 8, 14, 22, 32]
+    past_edges = [11, 26]
+    plan = {n: (BOUNDS_SHIFT, far_distance.get(n, n % 3)) for n in inliers}
+    plan.update({n: (BOUNDS_EDGE, n % 2) for n in edges})
+    plan.update({n: (BOUNDS_PAST_EDGE, 0) for n in past_edges})
+
+    groups = []
+    for n, ((dx, dy), distance) in plan.items():
+        x, y = BOUNDS_GRID[n]
+        groups.append([(flip_bits(query[n], distance, n), model.map_word1(x + dx, y + dy))])
+    frames = [frame(pixels, 48, grid_settings)]
+
+    # frame 1: b is 2.5 in every hypothesis, past the range by less than the fault limit
+    points = [(100, 20), (400, 30), (250, 44)]
+    targets = [(x + 5 * y // 2, y) for x, y in points]
+    triple_patterns = []
+    while len(triple_patterns) < 3:
+        word = rng.getrandbits(20)
+        if all(bin(word ^ other).count("1") >= 8 for other in triple_patterns):
+            triple_patterns.append(word)
+    pixels = dotted_frame(48, points, [pattern_bits(word) for word in triple_patterns])
+    found = model.register_frame(pixels, 48, [0] * 1024, triple_settings)
+    for word, target in zip(found["descriptors"], targets):
+        groups.append([(word, model.map_word1(*target))])
+    frames.append(frame(pixels, 48, triple_settings))
+
+    used = sum(len(group) for group in groups)
+    words = shuffled_map(rng, groups, decoy_entries(rng, model.MAP_ENTRIES - used))
+
+    def check(results):
+        grid = results[0]
+        require(grid["K"] == 42 and [tuple(p) for p in grid["positions"]] == BOUNDS_GRID,
+                "bounds frame 0 has its 42 keypoints")
+        require(all(((x ^ n) & 1) == 0 for n, (x, _) in enumerate(BOUNDS_GRID)),
+                "bounds frame 0: odd x at odd indices")
+        require(grid["M"] == len(plan), "bounds frame 0: every planned entry matched")
+        for n, (word0, _) in enumerate(grid["table"]):
+            require(bool(word0 >> 31) == (n in plan), "bounds frame 0 entry %d matched as planned" % n)
+        shift = (model.ONE, 0, BOUNDS_SHIFT[0] << 11, 0, model.ONE, BOUNDS_SHIFT[1] << 11)
+        require(tuple(grid["coefficients"]) == shift, "bounds frame 0 selects the translation")
+        require(grid["inliers"] == len(inliers) + len(edges), "bounds frame 0 counts the edge entries")
+
+        def count_at(tolerance):
+            word0 = [entry[0] for entry in grid["table"]]
+            word1 = [entry[1] for entry in grid["table"]]
+            return model.verify(shift, [w & 0x3FF for w in word1], [(w >> 10) & 0x1FF for w in word1],
+                                [w & 0x3FF for w in word0], [(w >> 10) & 0x1FF for w in word0],
+                                [w >> 31 for w in word0], tolerance)
+
+        require(count_at(BOUNDS_TOLERANCE - 1) == len(inliers), "bounds frame 0: edge entries one pixel inside")
+        require(count_at(BOUNDS_TOLERANCE & 0x3F) < grid["inliers"], "bounds frame 0: bit 6 of the tolerance counts")
+        next_distance = triple_settings["MATCH_DISTANCE"]
+        near = model.matcher(grid["descriptors"], grid["positions"], words, 34, 4, next_distance)[1]
+        require(near < grid["M"], "bounds frame 0: frame 1's distance would match fewer")
+
+        triple = results[1]
+        require([tuple(p) for p in triple["positions"]] == points, "bounds frame 1 keypoints")
+        mapped = [((word0 & 0x3FF), (word0 >> 10) & 0x1FF) for word0, _ in triple["table"]]
+        require(triple["M"] == 3 and mapped == targets, "bounds frame 1 matches")
+        require(all(h["degenerate"] for h in triple["hypotheses"]), "bounds frame 1: every hypothesis degenerate")
+        require(all(h["coefficients"] is not None and h["coefficients"][1] == 5 * model.ONE // 2
+                    and abs(h["coefficients"][0]) < 2 * model.ONE for h in triple["hypotheses"]),
+                "bounds frame 1: b is 2.5 and a in range in every hypothesis")
+        require(triple["coefficients"] == model.IDENTITY and triple["inliers"] == 0,
+                "bounds frame 1 gives the identity with count 0")
+
+    return words, frames, check
+
+
 CASES = [
     ("workload", case_workload),
     ("short", case_short),
@@ -459,6 +547,7 @@ CASES = [
     ("degenerate", case_degenerate),
     ("bad", case_bad),
     ("overrun", case_overrun),
+    ("bounds", case_bounds),
 ]
 
 

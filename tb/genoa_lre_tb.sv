@@ -231,6 +231,7 @@ module genoa_lre_tb;
   reg [31:0] q_rdata [0:QUEUE_SIZE-1];
   reg q_error [0:QUEUE_SIZE-1];
   reg q_done [0:QUEUE_SIZE-1];
+  realtime q_time [0:QUEUE_SIZE-1];
   integer q_count;
   integer bus_accepted;
   bit bus_aborted;
@@ -709,6 +710,7 @@ module genoa_lre_tb;
           q_rdata[data_index] = read_data;
           q_error[data_index] = response;
           q_done[data_index] = 1;
+          q_time[data_index] = $realtime;
         end
         data_index = address_index;
         if (data_index >= 0) begin
@@ -1138,6 +1140,23 @@ module genoa_lre_tb;
     finish_stream(2000);
   endtask
 
+  // tolerance with bit 6 set and entries on its edge in both lanes, matches at
+  // MAX_DISTANCE with a smaller one written for the next frame, and b past its range
+  task automatic test_bounds;
+    integer r;
+    setup("bounds");
+    expect_identity(1);
+    if (info(0, 6) < 64 || info(1, 5) >= info(0, 5))
+      fail("case bounds does not hold the tolerance and distances that this run needs");
+    prepare(0);
+    ready_mode = 1;
+    r = add_record(0, 64, REGISTERED);
+    r = add_record(1, blank_lines(2), REGISTERED);
+    rec_thresholds[0] = 1;
+    run_stream();
+    finish_stream(2000);
+  endtask
+
   task automatic check_skip_interrupt(input integer bad, input integer overrun, input string what);
     check_reg(REG_SKIP_COUNT, {bad[15:0], overrun[15:0]}, ALL_BITS, $sformatf("SKIP_COUNT after %s", what));
     check_reg(REG_IRQ_STATUS, 32'h2, 32'h2, $sformatf("IRQ_STATUS.frame_skipped after %s", what));
@@ -1211,17 +1230,20 @@ module genoa_lre_tb;
     finish_stream(2000);
   endtask
 
+  // the held frame's b is not 0, unlike the identity that RANSAC of the next frame starts from
   task automatic test_output;
     integer r;
     reg [31:0] data;
     setup("short");
-    prepare(0);
+    prepare(2);
     checker_irq = 0;
     ready_mode = 2;
-    r = add_record(0, 64, REGISTERED);
+    r = add_record(2, 64, REGISTERED);
     r = add_record(1, blank_lines(2), DROPPED);
-    r = add_record(2, blank_lines(2), REGISTERED);
+    r = add_record(0, blank_lines(2), REGISTERED);
     rec_thresholds[0] = 1;
+    if (info(2, 12) == 0)
+      fail("case short frame 2 has b = 0, as the identity has; the held data is not exercised");
     fork
       run_stream();
       begin
@@ -1242,7 +1264,7 @@ module genoa_lre_tb;
         exp_drops = 1;
         if (data != 1)
           fail($sformatf("RESULT_DROPS is %0d, expected 1", data));
-        if (xf_valid !== 1'b1 || xf_a !== info(0, 11)[23:0] || xf_inliers !== info(0, 17)[8:0])
+        if (xf_valid !== 1'b1 || xf_a !== info(2, 11)[23:0] || xf_b !== info(2, 12)[23:0] || xf_inliers !== info(2, 17)[8:0])
           fail("the held result is not the first frame's");
         check_table(1, "after the dropped result");
         check_result_registers(1);
@@ -1399,6 +1421,13 @@ module genoa_lre_tb;
     bus_prot = 4'b0011;
     bus_burst = 3'b000;
 
+    // core clock slower than hclk
+    core_scale = 8.0;
+    check_map(37);
+    check_reg(REG_RANSAC_SEED, 32'hACE1, ALL_BITS, "RANSAC_SEED with a slow core clock");
+    check_map(41);
+    core_scale = 1.0;
+
     // map locked by map_ready
     write_thresholds(0, 0);
     write_reg(REG_CONTROL, 32'h3);
@@ -1542,6 +1571,43 @@ module genoa_lre_tb;
     end
   endtask
 
+  // core_up is read back to back from the release of rst_n. It rises at the
+  // 18th clk edge: two in the reset synchroniser, the core's first edge, then
+  // 15 cycles. Two hclk flops follow, so no read sampled within two hclk
+  // periods of that edge may see it.
+  task automatic check_core_up_time(input string when);
+    realtime rise;
+    realtime taken;
+    integer i;
+    integer first;
+    rise = 0;
+    fork
+      begin
+        repeat (18) @(posedge clk);
+        rise = $realtime;
+      end
+      begin
+        q_clear();
+        for (i = 0; i < 40; i = i + 1)
+          q_read_word(REG_BUS_STATUS, 0, 0);
+        ahb_run(1);
+      end
+    join
+    first = -1;
+    for (i = q_count - 1; i >= 0; i = i - 1)
+      if (q_done[i] && !q_error[i] && q_rdata[i][0] === 1'b1)
+        first = i;
+    if (first < 0) begin
+      fail($sformatf("BUS_STATUS.core_up not seen within 40 hclk cycles of the core reset %s", when));
+    end else begin
+      taken = q_time[first] - bus_period / 2.0;
+      note($sformatf("core_up first read at %0.3f ns, %0.3f hclk periods after the 18th clk edge", taken, (taken - rise) / bus_period));
+      if (taken <= rise + 2.0 * bus_period || taken > rise + 4.0 * bus_period)
+        fail($sformatf("BUS_STATUS.core_up first read 1 %0.3f hclk periods after the 18th clk edge from rst_n rising %s, expected more than 2 and at most 4",
+                       (taken - rise) / bus_period, when));
+    end
+  endtask
+
   // core reset with an access in flight, the checks while in reset, and the first access after it
   task automatic core_reset(input [15:0] flight_addr, input bit flight_write, input [31:0] flight_data,
                             input [15:0] first_addr, input bit first_write, input [31:0] first_data,
@@ -1583,6 +1649,7 @@ module genoa_lre_tb;
     rst_n = 1'b1;
     note($sformatf("core reset %s: %0d pixels arrived while rst_n was low", when, pixels_in_core_reset - original));
     bus_lock(0);
+    check_core_up_time(when);
     first_access_after_core_up(first_addr, first_write, first_data, data, refused);
     if (refused)
       fail($sformatf("first access after core_up (%h) got ERROR %s", first_addr, when));
@@ -1987,6 +2054,7 @@ module genoa_lre_tb;
       "reset_bus": test_reset_bus();
       "bus": test_bus();
       "output": test_output();
+      "bounds": test_bounds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
