@@ -219,7 +219,10 @@ Bus registers
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both 1.
 ``IRQ_STATUS.core_reset`` is set when the core is seen going into reset.
-``BUS_STATUS.core_up`` rises 15 ``clk`` cycles after the core leaves reset.
+``BUS_STATUS.core_up`` rises at the 18th rising ``clk`` edge after ``rst_n``
+rises (two edges in the reset synchroniser, then 16 cycles). A read
+sampled within two ``hclk`` periods of that edge may still return 0.
+Bus accesses to the core are served at any ratio of ``clk`` to ``hclk``.
 Core events are not recorded in ``IRQ_STATUS`` until ``core_up`` has been
 seen for 3 ``hclk`` cycles, nor while ``hresetn`` is low. A bit that is set
 and cleared in the same cycle stays set.

@@ -277,6 +277,14 @@ Cases
    with the identity. The testbench sends it right after frame 0, so that it
    ends during frame 0's registration and is overrun.
 
+``bounds``
+   Frame 0 has 42 keypoints, tolerance 66 and 34 matches. Odd keypoints lie at
+   odd x, so verify lane 1 counts them. Eight matches lie exactly 66 pixels off
+   in x and two lie 67 off, and three match at distance 5 or 6 against a
+   maximum of 6. The model gives 32 inliers. Frame 1 has three keypoints
+   whose every hypothesis has ``b`` = 2.5, which overflows, so the result is the
+   identity with an inlier count of 0.
+
 Expected results
 ~~~~~~~~~~~~~~~~
 
