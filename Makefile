@@ -151,9 +151,9 @@ pictures: $(LAYOUT)/final.odb
 	LAYOUT_DIR=$(abspath $(LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
 	cp $(LAYOUT)/pictures/final.png doc/layout.png
 
-# the RTL's function: lock, design description, testbench and coverage
+# the RTL's function: lock, design description, testbench, coverage and mutants
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out build/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # every check of the sign-off command on the final layout, after the
 # project's own scripts

@@ -49,3 +49,11 @@ Open:
 * The 3.7 ns aim for insertion delay is not reached; the trunk and spine
   take 1.87 ns to the east third of the band and a gated branch about
   2.0 ns below the spine.
+
+After this run the testbench gained the ``bounds`` run and sharper checks
+in the ``output``, ``bus`` and ``reset_core`` runs. The mutant check alone
+(``--only mutants``) then caught 26 of 30 overall and 17 of 20 in control
+logic, and its pending row was removed. The four survivors (the keypoint
+table's port 1 read and port 0 enable, the detector clock gate's test
+enable, and the table read during registration) change only captures and
+SRAM reads that no output uses.
