@@ -263,6 +263,12 @@ they add no shift cycle. ``scan_en`` reaches every flop and clock gate, and
 its buffer tree is built by design repair in placement. In the trial layout
 that tree had 558 buffers in 15 levels, none driving more than 21 loads.
 
+After stitching, every load of a tie net gets a ``conb_1`` of its own unless
+it lies within 5 um of the tie (``repair_tie_fanout``). One shared tie drove
+twelve constant carry flops of the verify lanes over 0.27 pF of wire and
+broke the 0.5 ns slew limit at the slow corner in a trial layout; the repair
+added 46 tie cells.
+
 Equivalence
 ~~~~~~~~~~~
 
@@ -319,9 +325,19 @@ clock tree*, with these changes:
   of 2.9 mm reached the east channel with 1.4 ns of slew at the slow corner.
   The router jogs it from met3 to met4 and back about every 14 um, and its
   resistance came to 2.5 kohm.
-- Every channel has one head for its rib and a head for the clock gates in
-  each half of the band that has any. One gate head for the matcher and
-  RANSAC gates drove 0.5 pF and left 0.64 ns of slew at the gate copies.
+- Every channel has one head for its rib. The clock gates in each half of
+  the band beside a channel are split into groups of at most 15 that lie
+  together, and each group has a head of its own on the spine at the
+  channel (``gates_per_head``). One head for every gate of a half drove up
+  to 29 gate copies over 0.45 pF of wire and left 0.60 ns of slew at them
+  (run 07). Heads at the groups' centres, fed by stubs from the spine, loaded
+  the east spine net with 0.71 pF and lengthened the tree by 0.7 ns; groups
+  of 8 put eleven loads on that net and came to 4.00 ns of insertion delay.
+- The tree builder makes leaf clusters of up to 32 sinks within 100 um. With
+  24 sinks and 60 um it put three buffer levels below some gate copies of the
+  verify lanes, whose flops are spread out, and those branches came to
+  3.99 ns; with 32 and 100 um they came to 3.68 ns (trial layouts on the
+  same placement, extracted, slow corner).
 - Arrivals for the balancing are taken on global routes. On placement
   estimates the deep rib between the keypoint and map columns looked early,
   was delayed, and then arrived last once routed.

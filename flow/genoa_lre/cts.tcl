@@ -100,29 +100,12 @@ proc sink_key {iterm} {
 }
 
 set tap_nets {}
-set gate_heads {}
 set taps {}
 set index 0
 foreach x $channels {
   dict set taps clock_rib_${index}_0/A {}
   lappend tap_nets [trunk_stage clock_rib_$index $x [expr {$spine_y - 2 * $row_height}] [spine_net_at $x] $rib_cells]
   incr index
-}
-
-# gate heads are made as the gates are placed, one for each half of the band
-# beside a channel: a single head for the matcher and RANSAC gates drove
-# 0.5 pF and left 0.64 ns of slew at the slow corner
-proc gate_head {x y} {
-  global gate_heads channels spine_y row_height rib_cells
-  set index [nearest_channel $x]
-  set side [expr {$y < $spine_y ? "south" : "north"}]
-  if {![dict exists $gate_heads $index,$side]} {
-    set channel_x [lindex $channels $index]
-    set head_y [expr {$side eq "north" ? $spine_y + 2 * $row_height : $spine_y - 4 * $row_height}]
-    dict set gate_heads $index,$side \
-      [trunk_stage clock_gates_${index}_$side $channel_x $head_y [spine_net_at $channel_x] $rib_cells]
-  }
-  return [dict get $gate_heads $index,$side]
 }
 
 proc nearest_channel {x} {
@@ -168,8 +151,9 @@ foreach sink $sinks {
 
 # clock gates: a gate that drives more than gate_group_size sinks is copied,
 # one copy for each group of sinks that lie together; every copy takes the
-# enable of the original and stands at its group's centre, fed by the gate
-# head of the nearest channel, so that no gated branch is deeper than a rib
+# enable of the original and stands at its group's centre. Gate heads, fed
+# from the spine, drive the gates straight, so that no gated branch is deeper
+# than a rib
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -193,6 +177,7 @@ proc sink_groups {sinks limit} {
 }
 
 set gate_nets {}
+set gate_clock_pins {}
 foreach gate $gates {
   set output [$gate findITerm GCLK]
   set loads {}
@@ -234,8 +219,35 @@ foreach gate $gates {
     dict set taps [$cell getName]/CLK [lmap sink $group {sink_key $sink}]
     set clock_pin [$cell findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [gate_head [microns $x] [microns $y]]
+    lappend gate_clock_pins $clock_pin
     incr copy
+  }
+}
+
+# gate heads: the gates beside each half of the band by a channel are split
+# into groups of at most gates_per_head that lie together, and each group
+# gets a head of its own on the spine at the channel. One head for all the
+# gates of a half drove up to 29 gates over 0.45 pF of wire and left 0.60 ns
+# of slew at the slow corner; heads at the groups' centres loaded the spine
+# with their stubs (0.71 pF, 0.69 ns of slew) and made the tree 0.7 ns longer
+set sides {}
+foreach pin $gate_clock_pins {
+  lassign [inst_centre [$pin getInst]] pin_x pin_y
+  set channel [nearest_channel [microns $pin_x]]
+  set side [expr {[microns $pin_y] < $spine_y ? "south" : "north"}]
+  dict lappend sides $channel,$side $pin
+}
+dict for {key pins} $sides {
+  lassign [split $key ,] channel side
+  set x [lindex $channels $channel]
+  set y [expr {$side eq "north" ? $spine_y + 2 * $row_height : $spine_y - 4 * $row_height}]
+  set group_index 0
+  foreach group [sink_groups $pins $gates_per_head] {
+    set head [trunk_stage clock_gates_${channel}_${side}_$group_index $x $y [spine_net_at $x] $gate_head_cells]
+    foreach pin $group {
+      $pin connect $head
+    }
+    incr group_index
   }
 }
 

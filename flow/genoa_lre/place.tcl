@@ -31,6 +31,12 @@ if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -gen
   error "the constraints leave endpoints unconstrained or clocks undefined"
 }
 
+# a tie cell beside each load: one shared tie drove twelve constant flops over
+# 0.27 pF of wire and broke the slew limit at the slow corner
+foreach port {LO HI} {
+  repair_tie_fanout -separation $tie_separation $tie_cell/$port
+}
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design

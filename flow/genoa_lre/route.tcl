@@ -46,7 +46,7 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $port_buffers"
 
 # repair on global routes
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

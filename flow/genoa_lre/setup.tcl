@@ -114,23 +114,35 @@ set tap_distance 14
 # placement
 set placement_density 0.60
 set padded_masters {sky130_fd_sc_hd__conb_1}
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_separation 5
 set scan_enable_port scan_en
 
 # clock tree
 set tree_clock clk
 set trunk_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set rib_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+# gate heads start with clkinv_4 too: clkinv_8 loaded the spine more and made
+# the tree 0.1 ns longer
+set gate_head_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
 set tree_buffers {
   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_16
 }
 set trunk_step 1000.0
-set cluster_size 24
-set cluster_diameter 60.0
+# leaf clusters of up to 32 sinks within 100 um: at 24 and 60 um the tree
+# builder put three buffer levels below some clock gates, and the gated
+# branches of the verify lanes came to 3.99 ns of insertion delay; at 32 and
+# 100 um they came to 3.68 ns, with every clock slew under 0.3 ns
+set cluster_size 32
+set cluster_diameter 100.0
 # gate copies of at most 64 sinks keep the gated branches two tree levels
 # deep below the gate; 120 gave three levels and 4.06 ns of insertion delay
 set gate_group_size 64
+# a gate head drives at most 15 gates: every head on the spine loads it, and
+# heads of 8 put eleven loads (0.37 pF) on the east spine net
+set gates_per_head 15
 set balance_cell sky130_fd_sc_hd__clkbuf_4
 set balance_window 0.3
 set balance_step 0.2
@@ -146,6 +158,7 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set slow_rc_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 set setup_margin 0.05
+set slew_margin 10
 set hold_margin 0.1
 
 # global routing: capacity taken off each layer. The vertical layers keep more
