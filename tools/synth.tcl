@@ -34,6 +34,10 @@ foreach lef $lefs { read_lef $lef }
 # cells that need their own supplies or that carry probe metal
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 
+# and2_0 abutting o21ai_0, buf_1, a21boi_0 and other cells leaves a notch in
+# the NPC layer under 0.27 um (rule npc.2)
+set_dont_use {sky130_fd_sc_hd__and2_0}
+
 # scan flops are left to the scan swap after the floorplan, which needs every
 # register as a plain flop
 set_dont_use {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
