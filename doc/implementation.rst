@@ -352,6 +352,15 @@ Timing is then repaired on placement estimates, setup with a margin of
 0.05 ns and hold with a margin of 0.1 ns, and the cells are legalised.
 ``conb_1`` keeps one free site on each side in every legalisation.
 
+Abutting cells merge their NPC shapes, and some pairs leave a notch under
+0.27 um (rule npc.2). Run 08's DRC found one, between an ``o21ai_0`` and an
+``and2_0`` in a mirrored row. ``scripts/npc_pairs.py``, given the cell
+library's GDS and run 08's ``final.def``, lists 24 ordered pairs of the 186
+masters in use that have NPC shapes: 16 with ``and2_0`` (29 instances), 8
+with ``conb_1`` (beside ``a21boi_0``, ``a21boi_2``, ``and3_1`` and
+``o21ai_0``). Synthesis and every repair session therefore leave
+``and2_0`` unused (``dont_use_cells``), and ``conb_1`` keeps its padding.
+
 Routing
 ~~~~~~~
 

@@ -84,3 +84,12 @@ linked in the first column.
      - 0
      - 0
      - 37,096
+   * - :doc:`08_third_signoff`
+     - 16 lanes
+     - GDS; whole sign-off
+     - +0.595 (flow), +0.763 (sign-off)
+     - 0
+     - +0.088 (flow), +0.065 (sign-off)
+     - 0
+     - 0
+     - 36,801

@@ -113,7 +113,11 @@ set tap_distance 14
 
 # placement
 set placement_density 0.60
+# conb_1 keeps a free site on each side, since it leaves a notch in the NPC
+# layer under 0.27 um (rule npc.2) beside a21boi_0, a21boi_2, and3_1 and
+# o21ai_0; and2_0 does so beside eight other cells in use and is not used
 set padded_masters {sky130_fd_sc_hd__conb_1}
+set dont_use_cells {sky130_fd_sc_hd__and2_0}
 set tie_cell sky130_fd_sc_hd__conb_1
 set tie_separation 5
 set scan_enable_port scan_en

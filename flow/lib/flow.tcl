@@ -7,7 +7,16 @@ proc read_timing_views {} {
   foreach lib $libs {
     read_liberty $lib
   }
+  set_dont_use_cells
   return $lefs
+}
+
+# cells that repair may not use, in every session that reads the libraries
+proc set_dont_use_cells {} {
+  global dont_use_cells
+  if {$dont_use_cells ne {}} {
+    set_dont_use $dont_use_cells
+  }
 }
 
 # the slow corner with the platform's wire values, for setup, and the fast one
@@ -22,6 +31,7 @@ proc read_corner_views {} {
     read_liberty -corner slow $lib
     read_liberty -corner fast $lib
   }
+  set_dont_use_cells
   return $lefs
 }
 
