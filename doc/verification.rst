@@ -838,7 +838,7 @@ delays, which gives the same values at every rising edge.
      - 8.6
      - 3.8
    * - ``reset_pixel``
-     - fail
+     - fail (since passes)
      - 8,232
      - 4.3
      - 2.2
@@ -868,12 +868,17 @@ which 16 x 512 are matching (``STATUS.matching`` lasts about 8,220 cycles).
 The figure is below 10,000 in every frame, and ``draws`` frame 0 (``M`` = 3)
 takes no longer than the workload.
 
-``reset_pixel`` fails. The frame whose ``pix_sof`` is taken at the 8th rising
-``pix_clk`` edge after ``pix_rst_n`` rises (released at 1,504,152.7 ns, core
-cycle 120,332) is not detected and gives no result. With
-``+pixel_start_edge=9`` and later the run passes, so the design accepts
-pixels one edge later than the interface states. The run is listed in
-``tb/pending``.
+The table is from the bench's first build, before the ``bounds`` run was
+added. ``reset_pixel`` failed then: the frame whose ``pix_sof`` is taken at
+the 8th rising ``pix_clk`` edge after ``pix_rst_n`` rises (released at
+1,504,152.7 ns, core cycle 120,332) was not detected and gave no result. The
+bench had set that ``pix_sof`` up in the same time step as the pixel
+engine's falling-edge update, so the order of the two processes decided
+whether it reached the design at edge 7, where the design rightly ignores
+it. The bench now hands the port to the engine after edge 7; the run
+passes, and with ``+pixel_start_edge=7`` it fails as it should. In the
+sign-off command's bench check of runs 08 and 09, all twelve runs pass,
+``bounds`` included; their times were not measured again.
 
 With the SRAM models as they are, the runs take about 88 s against the 40 s
 allowed. The models' delayed assignments account for more than half of that.
