@@ -475,7 +475,8 @@ fails as it must::
 Results
 ~~~~~~~
 
-The figures below are for the 12-lane netlist on eight threads. Setup slack
+The figures below are for the 12-lane netlist on eight threads; those of
+the signed-off 16-lane layout are in run record 09. Setup slack
 is at ``ss_100C_1v60`` and hold slack at ``ff_n40C_1v95``, with the SDC's
 derates. Up to global routing they come from estimates, after detailed routing
 from extraction with the kit's rules. TNS is 0 in every column. Cell counts

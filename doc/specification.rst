@@ -393,13 +393,13 @@ The die is a 3:2 rectangle, wider east to west, sized for 46% utilisation
 RTL freeze from the placed area of that netlist.
 
 The RTL is frozen at commit ``d405a64`` (tree ``1bce6b7`` of ``rtl/``). The
-floorplan stage sizes the core from that netlist: 420,100 um2 of standard
-cells (the synthesised area times 1.40 for scan flops, buffers and resizing),
-2,170,141 um2 of macros and the taps' share of the rows, over 46%, gives a
-core of 2,944.92 x 1,955.68 um and, with a margin of 10.12 um east and west
-and 10.88 um north and south, a die of
-2,965.16 x 1,977.44 um (5,863,430 um2, aspect 1.4995). Placed, the cells,
-taps and macros fill 46.05% of the core; routed, 46.40%. A later RTL change
+floorplan stage sizes the core from its synthesised netlist: 419,510 um2 of
+standard cells (the synthesised area times 1.40 for scan flops, buffers and
+resizing), 2,170,141 um2 of macros and the taps' share of the rows, over
+46%, gives a core of 2,944.00 x 1,955.68 um and, with a margin of 10.12 um
+east and west and 10.88 um north and south, a die of 2,964.24 x
+1,977.44 um (5,861,607 um2, aspect 1.4990; run 09). Placed, the cells, taps
+and macros fill 46.02% of the core; routed, 46.41%. A later RTL change
 needs a reason from a report, a review or a failing test.
 
 .. list-table::

@@ -891,3 +891,49 @@ edge above. The check that held data stays stable was only seen to pass.
 Frame 2 of ``degenerate`` is not sent, to keep within the time allowed.
 The scan ports are held at 0 and ``scan_out`` is not checked, because a
 netlist with chains drives it.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check of run 09 (its own draw of 30 mutants
+over the design and 20 in control logic) caught 26 of 30 and 17 of 20,
+within its limits. The survivors are weaknesses of the bench, listed here
+with the test each one needs; none of these tests is written yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what the bench does not see
+     - test it needs
+   * - ``rtl/keypoint_table.v:87``, ``port1_read`` stuck at 1
+     - port 1 data is captured in every cycle, not only after a read
+     - a check that the captured port 1 word holds between reads
+   * - ``rtl/clock_gate.v:8``, the detector gate's ``test_enable`` stuck
+       at 1
+     - the detector's gated registers are clocked in every cycle
+     - a check that those registers hold while the detector is idle
+   * - ``rtl/sram_256x32.v:15``, ``~port0_enable`` stuck at 0
+     - port 0 of a keypoint SRAM is selected in every cycle
+     - an assertion that ``csb0`` is high in cycles without a port 0
+       access
+   * - ``rtl/core_registers.v:236``, a value set during registration
+       inverted, in the logic of ``bus_kt_read``
+     - no run reads the keypoint table over the bus while a frame registers
+     - a bus read of the table during registration, with the answer the
+       interface gives
+   * - ``rtl/ahb_slave.v:168``, the condition that captures ``core_error``
+       inverted (control)
+     - no run follows a core access that ends in an error with one that
+       does not
+     - an error response, then an OKAY read, checked for ``hresp``
+   * - ``rtl/match_sampler.v:145``, the ``STEP`` case match inverted
+       (control)
+     - with the case item inverted in the logic of ``product``, the draws
+       of every run come out the same; no proof says whether they always do
+     - a proof of equivalence, or a run whose draws differ with it
+   * - ``rtl/matcher.v:71``, ``match_keypoints != 0`` stuck at 1 (control)
+     - no run sends a frame with no keypoints and checks how long matching
+       takes
+     - a frame without keypoints, with ``STATUS.matching`` checked to stay
+       low

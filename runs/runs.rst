@@ -93,3 +93,12 @@ linked in the first column.
      - 0
      - 0
      - 36,801
+   * - :doc:`09_signoff_pass`
+     - 16 lanes
+     - GDS; whole sign-off, SIGNOFF PASS
+     - +0.723 (flow), +1.030 (sign-off)
+     - 0
+     - +0.086 (flow), +0.080 (sign-off)
+     - 0
+     - 0
+     - 36,721
