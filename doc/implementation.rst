@@ -12,6 +12,13 @@ lockup latches are added during layout, so the synthesised netlist has the
 ports of the RTL and ``scan_out`` tied low. The commands of each tool and their
 versions are in ``tools/README.rst``.
 
+The block is laid out as one flat level, with no hardened partition inside
+it: the SRAMs are the kit's macros. Flat timing across a hierarchy (a top
+that reads its partitions' netlists and parasitics) therefore does not
+apply to it, and the sign-off command's ``levels`` check finds no hardened
+block to judge (not applicable in run 09). At chip level the block is
+itself a partition, with the views described in the integration notes.
+
 Constraints
 ~~~~~~~~~~~
 
