@@ -120,3 +120,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_post_match_cycles"
 max = 10000
+
+# outline at RTL freeze: the frozen netlist's cells, taps and macros at 46%
+# of the core, as a 3:2 die of 2,964.24 x 1,977.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 5855000
+max = 5868000
