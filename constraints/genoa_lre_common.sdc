@@ -67,18 +67,3 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out*}]
 # bounded by one core period, with no hold check
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n pix_rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n pix_rst_n hresetn}]
-
-# the three clocks are asynchronous to each other, and every crossing goes
-# through a synchroniser, a Gray pointer or a handshake. Each pair of clocks with
-# paths between them is bounded by one core period (nothing runs from hclk to
-# pix_clk)
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks hclk]
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

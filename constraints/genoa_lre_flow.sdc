@@ -6,6 +6,7 @@ create_clock -name hclk -period 20.0 [get_ports hclk]
 # paths and the reset bypass as well as the functional ones; the sign-off modes
 # hold them by case analysis
 source constraints/genoa_lre_common.sdc
+source constraints/genoa_lre_crossings.sdc
 
 # layout times the scan controls as the tester drives them, beside the scan
 # inputs, so that no scan enable pin is left unconstrained

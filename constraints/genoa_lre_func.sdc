@@ -7,3 +7,4 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/genoa_lre_common.sdc
+source constraints/genoa_lre_crossings.sdc

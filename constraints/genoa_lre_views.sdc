@@ -13,6 +13,7 @@ set common_file [open constraints/genoa_lre_common.sdc]
 set common_text [read $common_file]
 close $common_file
 eval [regsub -all -line {^\s*set_driving_cell\s.*$} $common_text {}]
+source constraints/genoa_lre_crossings.sdc
 
 # scan controls
 set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en test_mode}]
