@@ -15,7 +15,7 @@ CHECKS = ["die", "utilisation", "macros", "pin_sides", "keepouts", "ports", "lay
 
 SETTINGS = [
     "build_dir", "tech_lef", "cell_lef", "sram_lefs", "site_width", "row_height",
-    "core_utilisation", "core_aspect", "macro_row_south", "macro_row_north",
+    "die_width", "die_height", "core_utilisation", "core_aspect", "macro_row_south", "macro_row_north",
     "edge_channel", "macro_gap", "side_channel_min", "macro_top_grid", "macro_top_offset",
     "macro_top_tolerance", "macro_halo", "pins_corner", "pins_west", "pins_north",
     "pins_east", "pins_scan_control", "pin_layer_side", "pin_layers_top", "corner_pin_offset",
@@ -225,8 +225,12 @@ def check_die(design, settings, report):
     x1, y1, x2, y2 = design["die"]
     ratio = (x2 - x1) / (y2 - y1)
     target = number(settings, "core_aspect")
-    report.result("die", abs(ratio - target) <= 0.01 * target,
-                  "%.2f x %.2f um, aspect %.4f (target %.2f within 1%%)" % (x2 - x1, y2 - y1, ratio, target))
+    width = number(settings, "die_width")
+    height = number(settings, "die_height")
+    fixed = abs(x2 - x1 - width) < 0.005 and abs(y2 - y1 - height) < 0.005 and x1 == 0 and y1 == 0
+    report.result("die", fixed and abs(ratio - target) <= 0.01 * target,
+                  "%.2f x %.2f um, aspect %.4f (outline fixed at %.2f x %.2f, aspect %.2f within 1%%)"
+                  % (x2 - x1, y2 - y1, ratio, width, height, target))
 
 
 def check_utilisation(design, settings, lefs, report):

@@ -12,35 +12,21 @@ read_verilog $netlist_file
 link_design $design
 read_sdc $sdc_file
 
-# core size from the netlist
-# the standard cells are counted at their placed area, which scan flops,
-# buffers and resizing make cell_growth times the netlist's; taps are counted
-# as a share of the row area, one tap per tap_spacing of row
+# the outline is fixed; the netlist's share of it is printed for the record
 set block [ord::get_db_block]
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_share [expr {[microns [$tap getWidth]] / $tap_spacing}]
 set std_area [expr {[cell_area {CORE}] * $cell_growth}]
 set macro_area [cell_area {BLOCK}]
-set core_area [expr {($std_area + $macro_area * (1.0 - $tap_share)) / ($core_utilisation - $tap_share)}]
-
-# the die, not the core, is held to the aspect ratio
-set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set stretch [expr {2.0 * $margin_x - 2.0 * $core_aspect * $margin_y}]
-set core_height [expr {($stretch + sqrt($stretch * $stretch + 4.0 * $core_aspect * $core_area)) / (2.0 * $core_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set core_x0 $margin_x
-set core_y0 $margin_y
+set core_area [expr {$core_width * $core_height}]
+set share [expr {($std_area + $macro_area * (1.0 - $tap_share)) / $core_area + $tap_share}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f, die %.2f x %.2f" \
-  $std_area $macro_area $core_width $core_height $die_x1 $die_y1]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.1f%% of the core %.2f x %.2f, die %.2f x %.2f" \
+  $std_area $macro_area [expr {100.0 * $share}] $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_x1 $die_y1] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -225,9 +211,9 @@ set names [expand_ports $pins_west]
 place_side_pins west $names [expr {$band_centre - ([llength $names] - 1) * $pin_pitch_side / 2.0}] 0
 
 set names [expand_ports $pins_east]
-place_side_pins east $names [expr {$band_centre - ([llength $names] - 1) * $pin_pitch_side / 2.0}] $die_x1
+place_side_pins east $names [expr {$band_centre - ([llength $names] - 1) * $pin_pitch_side / 2.0}] $die_width
 
-place_top_pins north [mouth_groups [expand_ports $pins_north] $north] $die_y1
+place_top_pins north [mouth_groups [expand_ports $pins_north] $north] $die_height
 
 # each chain enters and leaves the south edge within its own strip of the core,
 # since the chains are stitched in strips from west to east

@@ -44,11 +44,18 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set top_signal_layer met4
 
-# floorplan: core from the netlist
+# floorplan: outline, fixed at RTL freeze. The frozen netlist's cells at
+# cell_growth times their area, taps and macros fill core_utilisation of this
+# core, and the die keeps core_aspect
+set die_width 2964.24
+set die_height 1977.44
+set core_x0 10.12
+set core_y0 10.88
+set core_width 2944.00
+set core_height 1955.68
 set core_utilisation 0.46
 set cell_growth 1.40
 set core_aspect 1.5
-set die_margin 10.0
 set tap_spacing 28.0
 
 # floorplan: macros
