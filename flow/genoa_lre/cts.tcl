@@ -92,19 +92,26 @@ proc spine_net_at {x} {
   return $found
 }
 
-# ribs: each channel has a head on the spine for the rib that the tree
-# builder grows, and up to two more that feed the clock gates of the channel
+# ribs: each channel has a head on the spine for each half of the band, for
+# the rib that the tree builder grows there. One head for both halves gave the
+# tree of the fourth channel 705 sinks and three buffer levels, the latest
+# branch of the tree (3.85 ns). More heads feed the clock gates of the channel
 # straight, so that the spine carries a few small inputs only
 proc sink_key {iterm} {
   return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 set tap_nets {}
+set rib_nets [dict create]
 set taps {}
 set index 0
 foreach x $channels {
-  dict set taps clock_rib_${index}_0/A {}
-  lappend tap_nets [trunk_stage clock_rib_$index $x [expr {$spine_y - 2 * $row_height}] [spine_net_at $x] $rib_cells]
+  foreach side {south north} y [list [expr {$spine_y - 2 * $row_height}] [expr {$spine_y + 4 * $row_height}]] {
+    set net [trunk_stage clock_rib_${index}_$side $x $y [spine_net_at $x] $rib_cells]
+    dict set rib_nets $index,$side $net
+    dict set taps clock_rib_${index}_${side}_0/A {}
+    lappend tap_nets $net
+  }
   incr index
 }
 
@@ -119,17 +126,18 @@ proc nearest_channel {x} {
   return $nearest
 }
 
-proc centre_x {iterm} {
+proc sink_centre {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set box [$iterm getBBox]
   } else {
     set box [$inst getBBox]
   }
-  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# every sink but the clock gates goes to the rib of the nearest channel
+# every sink but the clock gates goes to the rib of the nearest channel on its
+# side of the spine
 set gates {}
 set sram_pins {}
 set sram_iterms {}
@@ -143,10 +151,12 @@ foreach sink $sinks {
     lappend sram_pins [sink_key $sink]
     dict set sram_iterms [sink_key $sink] $sink
   }
-  set nearest [nearest_channel [centre_x $sink]]
+  lassign [sink_centre $sink] sink_x sink_y
+  set channel [nearest_channel $sink_x]
+  set side [expr {$sink_y < $spine_y ? "south" : "north"}]
   $sink disconnect
-  $sink connect [lindex $tap_nets $nearest]
-  dict lappend taps [lindex [dict keys $taps] $nearest] [sink_key $sink]
+  $sink connect [dict get $rib_nets $channel,$side]
+  dict lappend taps clock_rib_${channel}_${side}_0/A [sink_key $sink]
 }
 
 # clock gates: a gate that drives more than gate_group_size sinks is copied,
@@ -251,10 +261,17 @@ dict for {key pins} $sides {
   }
 }
 
-# trunk and spine on double width and double spacing
+# trunk and spine on double width. The spine runs on met3, whose capacitance
+# the late kit update raises, so it keeps spine_spacing to its neighbours:
+# from 0.6 to 1.2 um the coupling falls from about 0.079 to 0.050 fF/um a side
 create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_spine -width *2 -spacing [list met1:met2 *2 met3 $spine_spacing met4 *2]
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {$net in $spine_nets} {
+    assign_ndr -ndr clock_spine -net [$net getName]
+  } else {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 detailed_placement
 

@@ -136,12 +136,13 @@ set rib_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
 # gate heads start with clkinv_4 too: clkinv_8 loaded the spine more and made
 # the tree 0.1 ns longer
 set gate_head_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+# clkbuf_4 is left out: as a leaf under a loaded branch it took 0.41 ns
 set tree_buffers {
-  sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_16
 }
 set trunk_step 1000.0
+set spine_spacing 1.2
 # leaf clusters of up to 32 sinks within 100 um: at 24 and 60 um the tree
 # builder put three buffer levels below some clock gates, and the gated
 # branches of the verify lanes came to 3.99 ns of insertion delay; at 32 and
