@@ -471,3 +471,225 @@ The frozen design is built on the kit as installed. To leave room for the
 update's ECO, local cell density stays below about 70% around the verify
 lanes and the matcher, and the frozen design closes with about 0.3 ns of
 setup slack at the slow corner on the long verify and broadcast nets.
+
+Late kit update
+---------------
+
+The late kit update bans a set of standard cells and raises the capacitance
+of met1, met2 and met3 wires by 10%. ``scripts/kit_update.py`` writes the
+updated kit from the installed one into ``build/kit``, and nothing of it is
+committed. The ECO that follows must leave no banned instance, keep every
+macro and pin in place and meet every target at the new capacitance.
+
+Banned cells
+~~~~~~~~~~~~
+
+The banned cells are generated from the Liberty by this rule:
+
+* every cell of a ``dlygate`` or ``dlymetal`` family (delay cells)
+* every cell of the ``a2bb2oi`` and ``o2bb2ai`` families
+* the smallest drive of every family whose cells are buffers or inverters
+
+A family is the cell name without its drive suffix, so ``clkinvlp_2`` is
+drive 2 of ``clkinvlp``. A cell is a buffer or an inverter when it has one
+data input and one output whose function is that input or its complement. An
+enable pin named in ``three_state`` is not a data input, and a level shifter
+is judged on its ``level_shifter_data_pin``. Clock, clock-delay, low-power,
+level-shifting, probe and tri-state buffers and inverters are therefore
+included. Isolation cells are not, because their output also depends on the
+sleep input.
+
+On sky130_fd_sc_hd the rule gives the 33 cells below (names without the
+``sky130_fd_sc_hd__`` prefix), the same at the ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 corners. The update script stops when its list differs from this
+table, or when one of the families ``dlygate``, ``dlymetal``, ``a2bb2oi``,
+``o2bb2ai``, ``buf``, ``inv``, ``clkbuf`` or ``clkinv`` has no cell in the
+kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - family
+     - reason
+   * - ``dlygate4sd1_1``
+     - ``dlygate4sd1``
+     - delay cell
+   * - ``dlygate4sd2_1``
+     - ``dlygate4sd2``
+     - delay cell
+   * - ``dlygate4sd3_1``
+     - ``dlygate4sd3``
+     - delay cell
+   * - ``dlymetal6s2s_1``
+     - ``dlymetal6s2s``
+     - delay cell
+   * - ``dlymetal6s4s_1``
+     - ``dlymetal6s4s``
+     - delay cell
+   * - ``dlymetal6s6s_1``
+     - ``dlymetal6s6s``
+     - delay cell
+   * - ``a2bb2oi_1``
+     - ``a2bb2oi``
+     - banned family
+   * - ``a2bb2oi_2``
+     - ``a2bb2oi``
+     - banned family
+   * - ``a2bb2oi_4``
+     - ``a2bb2oi``
+     - banned family
+   * - ``o2bb2ai_1``
+     - ``o2bb2ai``
+     - banned family
+   * - ``o2bb2ai_2``
+     - ``o2bb2ai``
+     - banned family
+   * - ``o2bb2ai_4``
+     - ``o2bb2ai``
+     - banned family
+   * - ``buf_1``
+     - ``buf``
+     - smallest buffer
+   * - ``bufbuf_8``
+     - ``bufbuf``
+     - smallest buffer
+   * - ``clkbuf_1``
+     - ``clkbuf``
+     - smallest buffer
+   * - ``clkdlybuf4s15_1``
+     - ``clkdlybuf4s15``
+     - smallest buffer
+   * - ``clkdlybuf4s18_1``
+     - ``clkdlybuf4s18``
+     - smallest buffer
+   * - ``clkdlybuf4s25_1``
+     - ``clkdlybuf4s25``
+     - smallest buffer
+   * - ``clkdlybuf4s50_1``
+     - ``clkdlybuf4s50``
+     - smallest buffer
+   * - ``ebufn_1``
+     - ``ebufn``
+     - smallest buffer
+   * - ``lpflow_clkbufkapwr_1``
+     - ``lpflow_clkbufkapwr``
+     - smallest buffer
+   * - ``lpflow_lsbuf_lh_hl_isowell_tap_1``
+     - ``lpflow_lsbuf_lh_hl_isowell_tap``
+     - smallest buffer
+   * - ``lpflow_lsbuf_lh_isowell_4``
+     - ``lpflow_lsbuf_lh_isowell``
+     - smallest buffer
+   * - ``lpflow_lsbuf_lh_isowell_tap_1``
+     - ``lpflow_lsbuf_lh_isowell_tap``
+     - smallest buffer
+   * - ``probe_p_8``
+     - ``probe_p``
+     - smallest buffer
+   * - ``probec_p_8``
+     - ``probec_p``
+     - smallest buffer
+   * - ``bufinv_8``
+     - ``bufinv``
+     - smallest inverter
+   * - ``clkinv_1``
+     - ``clkinv``
+     - smallest inverter
+   * - ``clkinvlp_2``
+     - ``clkinvlp``
+     - smallest inverter
+   * - ``einvn_0``
+     - ``einvn``
+     - smallest inverter
+   * - ``einvp_1``
+     - ``einvp``
+     - smallest inverter
+   * - ``inv_1``
+     - ``inv``
+     - smallest inverter
+   * - ``lpflow_clkinvkapwr_1``
+     - ``lpflow_clkinvkapwr``
+     - smallest inverter
+
+The banned cells stay in the updated Liberty of all three corners, marked
+``dont_use : true``, and the rest of each file is unchanged. The frozen
+netlist and layout contain banned instances, and without the cells their
+arcs would go untimed and equivalence and gate-level simulation could not
+read those netlists. The ban on the ECO's layout is held by the
+banned-instance check instead.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The extraction rules of the max, nom and min corners are scaled by 1.1 in
+every coupling and fringe capacitance of a met1, met2 or met3 wire, in the
+OVER, UNDER, DIAGUNDER and OVER-UNDER tables. The rules number the routing
+layers from li1, so these are their Metal 2, 3 and 4. Resistances and vias
+are unchanged, as is the capacitance of li1, met4 and met5 wires to the
+scaled layers. The layer values that the router uses for estimates
+(``set_layer_rc``) are scaled by 1.1 for met1 to met3 in the same way.
+
+ECO checks
+~~~~~~~~~~
+
+``scripts/eco_check.py`` reads the COMPONENTS and PINS sections of DEF files
+and fails on any entry that it cannot parse or on a count that differs from
+the section header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - ``banned``
+     - any instance has a banned cell as its master (the run 09 layout has
+       5,574 such instances)
+   * - ``macros``
+     - an SRAM macro of the start DEF is missing, moved, turned, of another
+       master or not FIXED or FIRM in either DEF, or a pin differs in
+       layer, shape or placement
+   * - ``changes``
+     - a DEF cannot be parsed
+
+``changes`` writes one CSV row for each instance whose cell changed and for
+each instance added or removed, with the reasons below. Fill, tap and decap
+cells are counted in the summary at the end of the file and not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - instance
+   * - banned cell, next drive
+     - a banned cell replaced in place by an allowed cell of its family
+   * - banned cell, replaced
+     - a banned cell replaced in place by a cell of another family
+   * - banned cell, removed
+     - a banned instance deleted
+   * - banned cell, replacement
+     - added as ``eco_replace_<original>_<n>`` in place of a banned instance
+   * - resized to a banned cell
+     - any cell changed into a banned one
+   * - resized by repair
+     - any other change of cell
+   * - removed by repair
+     - any other instance deleted
+   * - added by hold repair
+     - added with the prefix ``hold``
+   * - added by setup repair
+     - added with the prefix ``rebuffer``, ``split``, ``clone`` or
+       ``gate_clone``
+   * - added by repair
+     - added with the prefix ``wire``, ``max_length``, ``max_cap``,
+       ``max_fanout``, ``fanout``, ``load_slew``, ``remap``, ``place``,
+       ``input``, ``output`` or ``port_buffer_``
+   * - added by clock tree repair
+     - added with the prefix ``clkbuf``, ``clkload`` or ``clock_``
+   * - added by antenna repair
+     - added with the prefix ``ANTENNA``
+   * - added
+     - added with any other name, counted by prefix in the summary
+
+A prefix other than ``eco_replace_`` and ``port_buffer_`` counts only when a
+digit or an underscore follows it.

@@ -2,6 +2,12 @@
 # register clock pin and every SRAM clock pin; exits with 1 past the limits
 #   CLOCK_DB=DIR/route.odb LAYOUT_DIR=DIR SCRIPT      (a .def works as well)
 source [file join [file dirname [info script]] .. flow genoa_lre setup.tcl]
+# KIT_DIR names the updated kit: its Liberty, extraction rules and layer values
+set kit_label "kit as installed"
+if {[info exists ::env(KIT_DIR)]} {
+  source $flow_root/eco/kit.tcl
+  set kit_label "updated kit in $kit_update_dir"
+}
 source $flow_root/flow/lib/flow.tcl
 
 proc fail {message} {
@@ -128,7 +134,7 @@ set skew [expr {$last - $first}]
 
 set out [open $report_file w]
 puts $out "database        $database"
-puts $out "clock           $clock_name, slow corner, $parasitics"
+puts $out "clock           $clock_name, slow corner, $parasitics, $kit_label"
 puts $out [format "sinks           %d flops and %d SRAM clock pins" $flops [llength $macro_pins]]
 puts $out [format "insertion delay %.3f ns at %s (limit %.1f)" $last $last_pin $latency_limit]
 puts $out [format "earliest sink   %.3f ns at %s" $first $first_pin]
