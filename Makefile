@@ -12,8 +12,10 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff clean FORCE
+.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test clean FORCE
 .DELETE_ON_ERROR:
+# hand-off sessions share the run-time SRAM view copies
+.NOTPARALLEL: handoff
 
 all: place
 
@@ -121,10 +123,14 @@ check-floorplan: $(LAYOUT)/place.odb
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --only macros,pin_sides --def tests/cases/floorplan_flipped_macro/placed.def
 
-# hand-off views: the timing model of each corner in a session of its own, then
-# the abstract, netlists, constraints and layout, and a check of every view
+# hand-off views: the timing model of each corner and the worst paths of each
+# mode at ss and ff, each in a session of its own (a mode's session at ss also
+# writes its standalone SDC), then the abstract, netlists, database and layout
+# with a check of every view, and each mode's SDC read on the hand-off netlist
 HANDOFF := $(LAYOUT)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(HANDOFF)/reports/$(mode)_$(corner).rpt))
 
 $(HANDOFF)/$(TOP)_%.lib: $(LAYOUT)/final.odb flow/$(TOP)/handoff.tcl $(FLOW_COMMON)
 	mkdir -p $(HANDOFF)
@@ -132,11 +138,23 @@ $(HANDOFF)/$(TOP)_%.lib: $(LAYOUT)/final.odb flow/$(TOP)/handoff.tcl $(FLOW_COMM
 	  || { tail -20 $(LAYOUT)/handoff_$*.log; exit 1; }
 	$(STAGE_LOG_CHECK) $(LAYOUT)/handoff_$*.log
 
-handoff: $(LAYOUT)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+$(HANDOFF)/reports/%.rpt: $(LAYOUT)/final.odb flow/$(TOP)/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(@D)
+	LAYOUT_DIR=$(abspath $(LAYOUT)) HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(subst $(firstword $(subst _, ,$*))_,,$*) \
+	  $(PNR_CMD) flow/$(TOP)/handoff.tcl > $(LAYOUT)/handoff_$*.log 2>&1 || { tail -20 $(LAYOUT)/handoff_$*.log; exit 1; }
+	$(STAGE_LOG_CHECK) $(LAYOUT)/handoff_$*.log
+
+handoff: $(LAYOUT)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF_REPORTS)
 	LAYOUT_DIR=$(abspath $(LAYOUT)) $(PNR_CMD) flow/$(TOP)/handoff.tcl > $(LAYOUT)/handoff.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/handoff.log; exit 1; }
 	$(STAGE_LOG_CHECK) $(LAYOUT)/handoff.log
-	tail -15 $(LAYOUT)/handoff.log
+	for mode in $(HANDOFF_MODES); do \
+	  LAYOUT_DIR=$(abspath $(LAYOUT)) HANDOFF_CHECK=$$mode $(PNR_CMD) flow/$(TOP)/handoff.tcl > $(LAYOUT)/handoff_check_$$mode.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/handoff_check_$$mode.log; exit 1; }; \
+	  $(STAGE_LOG_CHECK) $(LAYOUT)/handoff_check_$$mode.log || exit 1; \
+	  tail -3 $(LAYOUT)/handoff_check_$$mode.log; \
+	done
+	tail -25 $(LAYOUT)/handoff.log
 
 # scan shift through every chain of a netlist with stitched chains
 SCAN_NETLIST ?= $(LAYOUT)/final.v
@@ -160,8 +178,27 @@ function:
 signoff: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
 
+# late kit update: the updated kit from the installed one, and the ECO's own
+# checks, each seen to fail on a bad input
+KIT := build/kit
+KIT_INPUTS := scripts/kit_update.py doc/specification.rst \
+  $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(corner).lib) \
+  $(foreach corner,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(corner).calibre) \
+  $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+$(KIT)/kit.txt: $(KIT_INPUTS)
+	python3 scripts/kit_update.py --out $(KIT)
+
+kit: $(KIT)/kit.txt
+
+kit-test:
+	python3 tests/kit/run.py
+
+eco-check-test: $(KIT)/kit.txt $(LAYOUT)/place.odb
+	python3 tests/eco/run.py --def $(LAYOUT)/place.def --banned $(KIT)/banned.txt
+
 # continuous integration
-test: model cases function place equiv early check-floorplan check-floorplan-bad
+test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test
 
 clean:
 	rm -rf $(BUILD)
