@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test clean FORCE
+.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco eco-checks eco-scan-shift eco-handoff clean FORCE
 .DELETE_ON_ERROR:
 # hand-off sessions share the run-time SRAM view copies
 .NOTPARALLEL: handoff
@@ -173,10 +173,15 @@ pictures: $(LAYOUT)/final.odb
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# every check of the sign-off command on the final layout, after the
-# project's own scripts
-signoff: gds clock-report check-floorplan scan-shift xprop handoff
+# every check of the sign-off command on the frozen layout and on the ECO's,
+# each after the project's own scripts
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+
+signoff-eco: eco eco-checks eco-scan-shift eco-handoff
+	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco
 
 # late kit update: the updated kit from the installed one, and the ECO's own
 # checks, each seen to fail on a bad input
@@ -196,6 +201,28 @@ kit-test:
 
 eco-check-test: $(KIT)/kit.txt $(LAYOUT)/place.odb
 	python3 tests/eco/run.py --def $(LAYOUT)/place.def --banned $(KIT)/banned.txt
+
+# the ECO on the frozen routed database, its own checks against the frozen
+# layout, scan shift through its netlist and its hand-off on the updated kit
+include eco/eco.mk
+
+ECO_DEF := $(ECO_LAYOUT)/final.def
+ECO_HANDOFF := $(ECO_LAYOUT)/handoff
+
+eco-checks: $(ECO_LAYOUT)/final.gds $(KIT)/kit.txt
+	python3 scripts/eco_check.py banned --def $(ECO_DEF) --banned $(KIT)/banned.txt
+	python3 scripts/eco_check.py macros --start $(LAYOUT)/final.def --final $(ECO_DEF)
+	python3 scripts/eco_check.py changes --start $(LAYOUT)/final.def --final $(ECO_DEF) \
+	  --banned $(KIT)/banned.txt --out $(ECO_LAYOUT)/changed_instances.csv
+
+eco-scan-shift: $(ECO_LAYOUT)/final.odb
+	python3 tests/scan/scan_shift.py --netlist $(ECO_LAYOUT)/final.v --chains $(SCAN_CHAINS) \
+	  --work $(BUILD)_eco/scan --threads $(TOOL_THREADS)
+
+eco-handoff: $(ECO_LAYOUT)/final.gds eco-checks
+	HANDOFF_LIB_DIR=$(abspath $(KIT))/lib HANDOFF_RCX_DIR=$(abspath $(KIT))/rcx \
+	  $(MAKE) handoff LAYOUT=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
+	cp $(ECO_LAYOUT)/changed_instances.csv $(ECO_HANDOFF)/changed_instances.csv
 
 # continuous integration
 test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test
