@@ -220,6 +220,7 @@ eco-scan-shift: $(ECO_LAYOUT)/final.odb
 	  --work $(BUILD)_eco/scan --threads $(TOOL_THREADS)
 
 eco-handoff: $(ECO_LAYOUT)/final.gds eco-checks
+	cp $(LAYOUT)/pin_order.txt $(LAYOUT)/power_feeds.txt $(ECO_LAYOUT)/
 	HANDOFF_LIB_DIR=$(abspath $(KIT))/lib HANDOFF_RCX_DIR=$(abspath $(KIT))/rcx \
 	  $(MAKE) handoff LAYOUT=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
 	cp $(ECO_LAYOUT)/changed_instances.csv $(ECO_HANDOFF)/changed_instances.csv
