@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco eco-checks eco-scan-shift eco-handoff clean FORCE
+.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco eco-checks eco-scan-shift eco-handoff mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 # hand-off sessions share the run-time SRAM view copies
 .NOTPARALLEL: handoff
@@ -175,13 +175,16 @@ function:
 
 # every check of the sign-off command on the frozen layout and on the ECO's,
 # each after the project's own scripts
+# SIGNOFF_FLAGS takes the command's --record and --release
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-frozen signoff-eco
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 signoff-eco: eco eco-checks eco-scan-shift eco-handoff
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
 
 # late kit update: the updated kit from the installed one, and the ECO's own
 # checks, each seen to fail on a bad input
@@ -225,8 +228,14 @@ eco-handoff: $(ECO_LAYOUT)/final.gds eco-checks
 	  $(MAKE) handoff LAYOUT=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
 	cp $(ECO_LAYOUT)/changed_instances.csv $(ECO_HANDOFF)/changed_instances.csv
 
+# the sampler's STEP mutant changes no draw: a proof, and the same proof
+# failing with the mutant's clear left out
+mutant-proof:
+	python3 tests/mutants/sampler_step.py
+	! python3 tests/mutants/sampler_step.py --fault
+
 # continuous integration
-test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test
+test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test mutant-proof
 
 clean:
 	rm -rf $(BUILD)

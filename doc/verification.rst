@@ -892,48 +892,76 @@ Frame 2 of ``degenerate`` is not sent, to keep within the time allowed.
 The scan ports are held at 0 and ``scan_out`` is not checked, because a
 netlist with chains drives it.
 
+Checks added for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four checks were added inside existing runs, because the bench already has
+twelve runs:
+
+* Keypoint table reads across registration (every run that sends registered
+  frames with keypoints, but ``workload``): from the frame's last line, 24
+  back-to-back bus reads of table word 1 of entries whose rows are final
+  before that line. Every read before the start of registration must return
+  the frame's entry, every read after the first ERROR must be refused, and
+  the reads must straddle the start (at least one of each).
+* Refused core accesses each followed by a served one (``bus``, with the core
+  clock eight times slower than ``hclk``): a read of an unmapped address,
+  a table write and a write of the read-only ``STATUS``, each followed by a
+  read that must end OKAY with its data.
+* A frame without keypoints (``overrun``): frame 1 of the case has no
+  keypoints and is now sent and registered first. Its result is checked as
+  for any frame, and ``STATUS.matching`` is polled from its end of frame to
+  its result and must stay low.
+* The sampler's ``STEP`` mutant: ``tests/mutants/sampler_step.py`` proves
+  with a model checker that the mutant's ``product`` equals the design's in
+  every state in which it is read, so the mutant changes no draw. The proof
+  is seen to fail when the mutant's clear of ``product`` is left out
+  (``make mutant-proof``, in CI).
+
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant check of run 09 (its own draw of 30 mutants
-over the design and 20 in control logic) caught 26 of 30 and 17 of 20,
-within its limits. The survivors are weaknesses of the bench, listed here
-with the test each one needs; none of these tests is written yet.
+The sign-off command's mutant check, run on the bench with the first three
+checks above but before the ``STATUS.matching`` poll (its own draw of 30
+mutants over the design and 20 in control logic), caught 26 of 30 and 17 of
+20, within its limits, with lines at 99.2% and branches at 98.8%. The same
+seven mutants survived as in run 09, so the added table-read and error
+checks do not reach the logic that the mutants change. The figures of the
+whole sign-off are in the run records. The survivors and what each needs:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - what the bench does not see
-     - test it needs
+     - status
    * - ``rtl/keypoint_table.v:87``, ``port1_read`` stuck at 1
-     - port 1 data is captured in every cycle, not only after a read
-     - a check that the captured port 1 word holds between reads
+     - port 1 data is captured in every cycle, not only after a read; the
+       captured word is not visible at the ports while nothing reads it
+     - no test: it needs an assertion inside the design, which the
+       specification does not define
    * - ``rtl/clock_gate.v:8``, the detector gate's ``test_enable`` stuck
        at 1
-     - the detector's gated registers are clocked in every cycle
-     - a check that those registers hold while the detector is idle
+     - the detector's gated registers are clocked in every cycle; with
+       enables held they keep their values, so only power changes
+     - no test, for the same reason
    * - ``rtl/sram_256x32.v:15``, ``~port0_enable`` stuck at 0
-     - port 0 of a keypoint SRAM is selected in every cycle
-     - an assertion that ``csb0`` is high in cycles without a port 0
-       access
+     - port 0 of a keypoint SRAM is selected in every cycle, which changes
+       power and not data
+     - no test, for the same reason
    * - ``rtl/core_registers.v:236``, a value set during registration
        inverted, in the logic of ``bus_kt_read``
-     - no run reads the keypoint table over the bus while a frame registers
-     - a bus read of the table during registration, with the answer the
-       interface gives
+     - the table reads across registration pass with the mutant
+     - open: the check added does not catch it
    * - ``rtl/ahb_slave.v:168``, the condition that captures ``core_error``
        inverted (control)
-     - no run follows a core access that ends in an error with one that
-       does not
-     - an error response, then an OKAY read, checked for ``hresp``
+     - the refused-then-served sequence passes with the mutant
+     - open: the check added does not catch it
    * - ``rtl/match_sampler.v:145``, the ``STEP`` case match inverted
        (control)
-     - with the case item inverted in the logic of ``product``, the draws
-       of every run come out the same; no proof says whether they always do
-     - a proof of equivalence, or a run whose draws differ with it
+     - the draws are the same
+     - settled: proved equivalent (``make mutant-proof``)
    * - ``rtl/matcher.v:71``, ``match_keypoints != 0`` stuck at 1 (control)
-     - no run sends a frame with no keypoints and checks how long matching
-       takes
-     - a frame without keypoints, with ``STATUS.matching`` checked to stay
-       low
+     - a frame without keypoints starts the matcher
+     - the ``STATUS.matching`` poll added afterwards; whether it catches the
+       mutant is shown by the next mutant check

@@ -14,6 +14,8 @@ module genoa_lre_tb;
   localparam integer QUEUE_SIZE = 64;
   localparam longint POST_MATCH_LIMIT = 10000;
   localparam integer ERROR_LIMIT = 30;
+  localparam integer RACE_LEAD_PIXELS = 96;
+  localparam integer RACE_READS = 24;
 
   // bus registers
   localparam [15:0] REG_ID = 16'h0000;
@@ -158,6 +160,7 @@ module genoa_lre_tb;
   reg [31:0] frame_info [0:32*MAX_FRAMES-1];
   reg [31:0] map_words [0:1023];
   reg [31:0] table_words [0:511];
+  reg [31:0] race_words [0:511];
   integer frame_total;
   integer loaded_frame;
 
@@ -212,6 +215,8 @@ module genoa_lre_tb;
   integer pixel_line_record;
   integer threshold_trigger;
   integer pixels_in_core_reset;
+  integer race_streams;
+  bit race_reads_on;
 
   // transform sink
   integer ready_mode;
@@ -1002,6 +1007,85 @@ module genoa_lre_tb;
       @(bench_update);
   endtask
 
+  // Table reads run back to back from the frame's last line until well into
+  // its registration. Each read is served with the frame's entry until the
+  // first ERROR, and every read after that is refused. Only entries whose
+  // keypoint row is final before the last line are read, and only word 1,
+  // which matching does not overwrite.
+  task automatic table_reads_across_registration(input integer r);
+    integer frame;
+    integer lines;
+    integer keypoints;
+    integer eligible [0:255];
+    integer eligible_count;
+    integer entry;
+    integer i;
+    integer served;
+    integer refused;
+    integer first_refused;
+    frame = rec_frame[r];
+    lines = info(frame, 0);
+    keypoints = info(frame, 9);
+    require_file(case_file($sformatf("table%0d.hex", frame)));
+    $readmemh(case_file($sformatf("table%0d.hex", frame)), race_words);
+    eligible_count = 0;
+    for (entry = 0; entry < keypoints; entry = entry + 1) begin
+      if (race_words[2 * entry + 1][18:10] + 4 < lines) begin
+        eligible[eligible_count] = entry;
+        eligible_count = eligible_count + 1;
+      end
+    end
+    if (eligible_count == 0) begin
+      fail($sformatf("case %s frame %0d has no keypoint above its last four rows for the table reads", case_name, frame));
+      return;
+    end
+
+    while (!(pixel_line_record > r || (pixel_line_record == r && pixel_line >= lines - 1)))
+      @(bench_update);
+    // each stream starts three hclk cycles later than the last, so that
+    // successive frames meet the start of registration at other points of a read
+    repeat (LINE_PIXELS - RACE_LEAD_PIXELS) @(posedge pix_clk);
+    repeat ((3 * race_streams) % 10) @(posedge hclk);
+    race_streams = race_streams + 1;
+    if (rec_eof_cycle[r] >= 0)
+      fail($sformatf("case %s frame %0d: table reads across registration started after the frame ended", case_name, frame));
+
+    bus_lock(1);
+    q_clear();
+    for (i = 0; i < RACE_READS; i = i + 1) begin
+      entry = eligible[i % eligible_count];
+      q_read_word(word_address(TABLE_BASE, 2 * entry + 1), race_words[2 * entry + 1], ALL_BITS);
+    end
+    ahb_run(1);
+    bus_unlock();
+
+    served = 0;
+    refused = 0;
+    first_refused = -1;
+    for (i = 0; i < q_count; i = i + 1) begin
+      if (!q_done[i]) begin
+        fail($sformatf("case %s frame %0d: table read %0d across registration not completed", case_name, frame, i));
+      end else if (q_error[i]) begin
+        refused = refused + 1;
+        if (first_refused < 0)
+          first_refused = i;
+      end else begin
+        served = served + 1;
+        if (first_refused >= 0)
+          fail($sformatf("case %s frame %0d: table read %0d (%h) served after read %0d was refused at the start of registration",
+                         case_name, frame, i, q_addr[i], first_refused));
+        else if (q_rdata[i] !== q_data[i])
+          fail($sformatf("case %s frame %0d: table read of %h before registration gave %h, expected %h",
+                         case_name, frame, q_addr[i], q_rdata[i], q_data[i]));
+      end
+    end
+    note($sformatf("case %s frame %0d: %0d table reads served, then %0d refused across the start of registration",
+                   case_name, frame, served, refused));
+    if (served == 0 || refused == 0)
+      fail($sformatf("case %s frame %0d: the table reads did not straddle the start of registration (%0d served, %0d refused)",
+                     case_name, frame, served, refused));
+  endtask
+
   // sends every record; writes each frame's thresholds in the previous frame's last line
   task automatic run_stream;
     fork
@@ -1033,6 +1117,12 @@ module genoa_lre_tb;
             k = k + 1;
           end
         end
+      end
+      begin : race_side
+        integer r;
+        for (r = 0; r < rec_count; r = r + 1)
+          if (race_reads_on && rec_outcome[r] == REGISTERED && info(rec_frame[r], 9) > 0)
+            table_reads_across_registration(r);
       end
     join
   endtask
@@ -1078,11 +1168,14 @@ module genoa_lre_tb;
                      core_cycle - start, LANE_COUNT, expected));
   endtask
 
+  // no table reads across registration here: they would hold the bus while
+  // the matching time is measured, and the run gives the activity for power
   task automatic test_workload;
     integer r;
     setup("workload");
     prepare(0);
     ready_mode = 0;
+    race_reads_on = 0;
     r = add_record(0, 64, -1);
     rec_thresholds[r] = 1;
     fork
@@ -1196,27 +1289,53 @@ module genoa_lre_tb;
     finish_stream(2000);
   endtask
 
+  // a frame without keypoints has no matching phase, so STATUS.matching stays
+  // low from its end of frame to its result
+  task automatic check_no_matching(input integer r);
+    reg [31:0] status;
+    integer reads;
+    reads = 0;
+    while (rec_eof_cycle[r] < 0)
+      @(bench_update);
+    while (rec_result_cycle[r] < 0) begin
+      read_reg(REG_STATUS, status);
+      reads = reads + 1;
+      if (status[1]) begin
+        fail($sformatf("case %s frame %0d has no keypoints, yet STATUS.matching is set", case_name, rec_frame[r]));
+        return;
+      end
+    end
+    note($sformatf("case %s frame %0d without keypoints: STATUS.matching low in %0d reads", case_name, rec_frame[r], reads));
+    if (reads == 0)
+      fail($sformatf("case %s frame %0d: STATUS was never read between its end and its result", case_name, rec_frame[r]));
+  endtask
+
+  // frame 1 has no keypoints: it is sent first, and frame 0 is then matched after it
   task automatic test_overrun;
     integer r;
     setup("overrun");
-    prepare(0);
+    if (info(1, 9) != 0)
+      fail("case overrun frame 1 has keypoints; the frame without keypoints is not exercised");
+    prepare(1);
     ready_mode = 1;
-    r = add_record(0, 64, REGISTERED);
+    r = add_record(1, 64, REGISTERED);
+    r = add_record(0, blank_lines(1), REGISTERED);
     r = add_record(1, 0, OVERRUN);
     rec_thresholds[0] = 1;
     fork
       run_stream();
+      check_no_matching(0);
       begin
         // the core runs slower while frame 1 arrives, so that it ends inside registration at any lane count
-        while (rec_sof_cycle[1] < 0)
+        while (rec_sof_cycle[2] < 0)
           @(bench_update);
         core_scale = 1.25;
-        while (rec_eof_cycle[1] < 0)
+        while (rec_eof_cycle[2] < 0)
           @(bench_update);
         core_scale = 1.0;
-        if (rec_result_cycle[0] >= 0)
+        if (rec_result_cycle[1] >= 0)
           fail("frame 0 was registered before frame 1 ended; the overrun is not exercised");
-        while (results_seen < 1)
+        while (results_seen < 2)
           @(bench_update);
         core_wait(12000);
         check_skip_interrupt(0, 1, "an overrun frame");
@@ -1421,10 +1540,21 @@ module genoa_lre_tb;
     bus_prot = 4'b0011;
     bus_burst = 3'b000;
 
-    // core clock slower than hclk
+    // core clock slower than hclk, with refused core accesses each followed by a served one
     core_scale = 8.0;
     check_map(37);
     check_reg(REG_RANSAC_SEED, 32'hACE1, ALL_BITS, "RANSAC_SEED with a slow core clock");
+    bus_lock(0);
+    q_clear();
+    q_add(16'h006C, 0, 0, 3'd2, TRANS_NONSEQ, 1, 0);
+    q_read_word(REG_RANSAC_SEED, 32'hACE1, ALL_BITS);
+    q_add(TABLE_BASE + 16'h0010, 1, 32'h0, 3'd2, TRANS_NONSEQ, 1, 0);
+    q_read_word(word_address(MAP_BASE, 9), map_words[9], ALL_BITS);
+    q_add(REG_STATUS, 1, 32'h1F, 3'd2, TRANS_NONSEQ, 1, 0);
+    q_read_word(REG_MATCH_DISTANCE, 8, ALL_BITS);
+    ahb_run(1);
+    q_check("refused and served core accesses with a slow core clock");
+    bus_unlock();
     check_map(41);
     core_scale = 1.0;
 
@@ -1546,6 +1676,12 @@ module genoa_lre_tb;
             k = k + 1;
           end
         end
+      end
+      begin : race_side
+        integer r;
+        for (r = first; r < rec_count; r = r + 1)
+          if (race_reads_on && rec_outcome[r] == REGISTERED && info(rec_frame[r], 9) > 0)
+            table_reads_across_registration(r);
       end
     join
   endtask
@@ -2006,6 +2142,8 @@ module genoa_lre_tb;
     pixel_line_record = -1;
     threshold_trigger = -1;
     pixels_in_core_reset = 0;
+    race_streams = 0;
+    race_reads_on = 1;
     ready_mode = 0;
     ready_lfsr = 16'hB5E3;
     xf_pending = 0;
