@@ -921,13 +921,14 @@ twelve runs:
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant check, run on the bench with the first three
-checks above but before the ``STATUS.matching`` poll (its own draw of 30
-mutants over the design and 20 in control logic), caught 26 of 30 and 17 of
-20, within its limits, with lines at 99.2% and branches at 98.8%. The same
-seven mutants survived as in run 09, so the added table-read and error
-checks do not reach the logic that the mutants change. The figures of the
-whole sign-off are in the run records. The survivors and what each needs:
+The sign-off command's mutant check (its own draw of 30 mutants over the
+design and 20 in control logic), run on the bench with all the checks above
+in a CI run at commit ``7203466``, caught 26 of 30 and 17 of 20, within its
+limits, with lines at 99.2% and branches at 98.8%. The same seven mutants
+survived as in run 09. Three of them change only which cycles select or
+clock a block, which no port shows; one is proved to change no draw; three
+are open, because the checks added for them do not catch them. The
+survivors and what each needs:
 
 .. list-table::
    :header-rows: 1
@@ -963,5 +964,7 @@ whole sign-off are in the run records. The survivors and what each needs:
      - settled: proved equivalent (``make mutant-proof``)
    * - ``rtl/matcher.v:71``, ``match_keypoints != 0`` stuck at 1 (control)
      - a frame without keypoints starts the matcher
-     - the ``STATUS.matching`` poll added afterwards; whether it catches the
-       mutant is shown by the next mutant check
+     - open: the ``STATUS.matching`` poll does not catch it either (mutant
+       check of the CI dry run at commit ``7203466``); the poll reads
+       ``STATUS`` only twice between the frame's end and its result, and
+       the mutant's matching phase is not seen in those reads
