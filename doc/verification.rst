@@ -665,6 +665,17 @@ These hold in every run:
   rising ``clk`` edge after ``rst_n`` rises (two edges in the reset
   synchroniser, the core's first edge, then 15 cycles, then two ``hclk``
   flops).
+* In every run that registers a frame with keypoints, except ``workload``,
+  24 reads of keypoint table word 1 go out back to back from 96 pixels
+  before the frame's last pixel. They read entries whose rows are final
+  before the last line. Each read must be served with the frame's entry
+  until the first ERROR, every read after that must be refused, and at least
+  one of each must be seen. This is the interface's ERROR for a table read
+  during registration and for one waiting for the port when matching
+  starts. Each frame's reads start three ``hclk`` cycles later than the
+  previous frame's (modulo ten), so that frames meet the start of
+  registration at different points of a read. ``workload`` leaves them out,
+  because they would hold the bus while it times ``STATUS.matching``.
 
 Every run that registers a frame prints ``FIGURE post_match_cycles N``. For
 each registered frame the bench counts core clock cycles from the
@@ -709,9 +720,11 @@ Runs
        ``irq``; the good frame after them registers
      -
    * - ``overrun``
-     - ``overrun`` 0, then 1 at once, then 1 again
-     - frame 1 ends during frame 0's registration and is overrun; frame 0
-       registers; frame 1 registers once the core is free
+     - ``overrun`` 1, then 0, then 1 at once, then 1 again
+     - frame 1 has no keypoints and registers first, with the identity and
+       ``STATUS.matching`` low in every read from its end to its result;
+       frame 0 is then matched as usual; frame 1 ends during frame 0's
+       registration and is overrun; frame 1 registers once the core is free
      - C3
    * - ``reset_core``
      - ``short`` 0, 1, 0 (part), 2 (part), 0
@@ -738,7 +751,10 @@ Runs
        and wrong-size ERRORs, table writes, a pipelined mix, the whole map
        read back, map writes locked, map reads and table ERRORs during
        matching and RANSAC, ``map_ready`` cleared while matching,
-       ``IRQ_ENABLE``, W1C and ``irq``, a frame ignored with ``enable`` low
+       ``IRQ_ENABLE``, W1C and ``irq``, a frame ignored with ``enable`` low;
+       with ``clk`` eight times slower, three refused core accesses (an
+       unmapped address, a table write, a write of ``STATUS``), each
+       followed back to back by a read that must end OKAY with its data
      -
    * - ``output``
      - ``short`` 2, 1, 0
@@ -892,79 +908,119 @@ Frame 2 of ``degenerate`` is not sent, to keep within the time allowed.
 The scan ports are held at 0 and ``scan_out`` is not checked, because a
 netlist with chains drives it.
 
-Checks added for the survivors
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivor checks
+~~~~~~~~~~~~~~~
 
-Four checks were added inside existing runs, because the bench already has
-twelve runs:
+The checks above on table reads across registration, refused core accesses
+at a slow core clock and the frame without keypoints were written for the
+mutants that survived run 09's mutant check. Each was seen to fail on a
+wrong input, in copies of the RTL or the bench outside the repository: table
+reads served during registration (24 served and none refused, in every
+frame of ``short``), bus table reads that return the other word (the data
+check), a frame without keypoints whose matching never ends (no result), and
+the first slow-clock access expected as OKAY. The ``STATUS.matching`` poll
+was only seen to pass.
 
-* Keypoint table reads across registration (every run that sends registered
-  frames with keypoints, but ``workload``): from the frame's last line, 24
-  back-to-back bus reads of table word 1 of entries whose rows are final
-  before that line. Every read before the start of registration must return
-  the frame's entry, every read after the first ERROR must be refused, and
-  the reads must straddle the start (at least one of each).
-* Refused core accesses each followed by a served one (``bus``, with the core
-  clock eight times slower than ``hclk``): a read of an unmapped address,
-  a table write and a write of the read-only ``STATUS``, each followed by a
-  read that must end OKAY with its data.
-* A frame without keypoints (``overrun``): frame 1 of the case has no
-  keypoints and is now sent and registered first. Its result is checked as
-  for any frame, and ``STATUS.matching`` is polled from its end of frame to
-  its result and must stay low.
-* The sampler's ``STEP`` mutant: ``tests/mutants/sampler_step.py`` proves
-  with a model checker that the mutant's ``product`` equals the design's in
-  every state in which it is read, so the mutant changes no draw. The proof
-  is seen to fail when the mutant's clear of ``product`` is left out
-  (``make mutant-proof``, in CI).
+The sampler's ``STEP`` mutant is answered by a proof instead of a run:
+``tests/mutants/sampler_step.py`` shows with a model checker that the
+mutant's ``product`` equals the design's in every state in which it is
+read, so the mutant changes no draw. The proof fails when the mutant's clear
+of ``product`` is left out. ``make mutant-proof`` runs both, and
+``tests/mutants/README.rst`` gives the argument.
+
+The bench, with these checks, also passes all twelve runs in the four-state
+simulator (see ``tools/``).
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant check (its own draw of 30 mutants over the
-design and 20 in control logic), run on the bench with all the checks above
-in a CI run at commit ``7203466``, caught 26 of 30 and 17 of 20, within its
-limits, with lines at 99.2% and branches at 98.8%. The same seven mutants
-survived as in run 09. Three of them change only which cycles select or
-clock a block, which no port shows; one is proved to change no draw; three
-are open, because the checks added for them do not catch them. The
-survivors and what each needs:
+The function checks after the survivor tests (2026-12-23: lock, design,
+bench, coverage and mutants of the sign-off command, at ``-j 4``, on the
+working tree of commit ``b026847``, whose bench and RTL are those of
+``7203466``) passed all five. The mutant check, with its own draw of 30
+mutants over the design and 20 in control logic, caught 26 of 30 (86.7%) and
+17 of 20 in control logic (85.0%), within its limits. Lines are at 99.2% and
+branches at 98.8%. All twelve runs pass and took 46 s together.
+
+The same seven mutants survive as in run 09. None changes a port in any
+run: a build of the mutated design with this bench ran each of the seven in
+all twelve runs, and all 84 runs passed. The interface and the
+specification say nothing about the internal signals that four of them
+change.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - what the bench does not see
+     - what it changes
      - status
    * - ``rtl/keypoint_table.v:87``, ``port1_read`` stuck at 1
-     - port 1 data is captured in every cycle, not only after a read; the
-       captured word is not visible at the ports while nothing reads it
-     - no test: it needs an assertion inside the design, which the
-       specification does not define
+     - port 1 data is captured in every cycle, not only after a read. Every
+       reader takes the captured word in the cycle after its read (the
+       matcher's query on the lane's load token, verify lane 1 on its issue
+       flag, the RANSAC samples two cycles after their read), so no port
+       changes
+     - no test: the bench may not look inside the design, and the unit
+       bench ``tb/unit/keypoint_table_tb.sv``, which checks that the
+       captures hold between reads, is not run by the sign-off command
    * - ``rtl/clock_gate.v:8``, the detector gate's ``test_enable`` stuck
        at 1
-     - the detector's gated registers are clocked in every cycle; with
-       enables held they keep their values, so only power changes
+     - the detector's gated registers are clocked in every cycle. Each has
+       its own enable, and the window registers are refilled before the
+       next frame's first keypoint decision, so only power changes
      - no test, for the same reason
    * - ``rtl/sram_256x32.v:15``, ``~port0_enable`` stuck at 0
-     - port 0 of a keypoint SRAM is selected in every cycle, which changes
-       power and not data
+     - port 0 of a keypoint SRAM reads in every idle cycle. The capture
+       registers take port 0 data only after a requested read, so only
+       power changes
      - no test, for the same reason
    * - ``rtl/core_registers.v:236``, a value set during registration
        inverted, in the logic of ``bus_kt_read``
-     - the table reads across registration pass with the mutant
-     - open: the check added does not catch it
+     - a table read refused because matching started while it waited leaves
+       ``bus_kt_read`` high, so port 0 of the table is read in every free
+       cycle until the next table read. The verify lane, the samples and
+       the bus take their words before such a read can overwrite them
+     - exercised and survives: the reads across registration now reach
+       this branch (lines 236 and 273 are covered, as they were not in run
+       09), and every later frame and table read is still correct. Not
+       proved equivalent
    * - ``rtl/ahb_slave.v:168``, the condition that captures ``core_error``
        inverted (control)
-     - the refused-then-served sequence passes with the mutant
-     - open: the check added does not catch it
+     - the bus side takes ``access_error`` one ``hclk`` cycle before the
+       synchronised acknowledge instead of with it. The core sets the error
+       no later than the acknowledge and holds it while the acknowledge is
+       high, so the value is the same
+     - survives: ``bus`` followed a refused core access with a served one
+       already in run 09 (the pipelined mix and the accesses during
+       RANSAC), and now also at a slow core clock. Not proved equivalent
    * - ``rtl/match_sampler.v:145``, the ``STEP`` case match inverted
        (control)
-     - the draws are the same
-     - settled: proved equivalent (``make mutant-proof``)
+     - ``product`` is held in ``STEP`` and cleared in the other states but
+       ``MULTIPLY``
+     - proved to change no draw (``make mutant-proof``)
    * - ``rtl/matcher.v:71``, ``match_keypoints != 0`` stuck at 1 (control)
-     - a frame without keypoints starts the matcher
-     - open: the ``STATUS.matching`` poll does not catch it either (mutant
-       check of the CI dry run at commit ``7203466``); the poll reads
-       ``STATUS`` only twice between the frame's end and its result, and
-       the mutant's matching phase is not seen in those reads
+     - after a frame without keypoints the matcher's lane clock keeps
+       running. ``STATUS.matching`` comes from the frame control and does
+       not change, and each lane reloads its best entry on its first token
+       of the next frame
+     - survives the frame without keypoints and the frame matched after
+       it. Not proved equivalent
+
+Weaknesses
+~~~~~~~~~~
+
+* For a frame without keypoints the RTL sets ``STATUS.matching`` for two
+  core cycles between the frame's end and RANSAC (seen in a build of the
+  bench with an internal probe, outside the repository). The interface does
+  not say whether it may. The poll in ``overrun`` reads ``STATUS`` only twice
+  in that time and passes because neither read falls in those two cycles.
+  A change of timing alone can make it fail. The interface should state
+  the rule, or the check should allow a pulse of a few cycles.
+* The reads across registration reach the state in which a table read
+  waits while matching starts only when a read lands in the core cycle
+  before it. In the runs above this happens by the phase of the clocks,
+  and the coverage check is what shows it. ``core_registers.v:240`` (a
+  table read waiting for a detector write) and ``:204`` stay uncovered.
+* The twelve runs take 46 s together, against the 40 s that the sign-off
+  command asks for, up from 44 s in run 09.
+* The gate-level check (``gatesim``) was not run with the new checks.

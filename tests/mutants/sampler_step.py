@@ -45,8 +45,7 @@ FAULT_UPDATE = """    if (state == MULTIPLY)
       product_mutant <= {product_mutant[23:0], 1'b0} + (span[8] ? {9'd0, lfsr} : 25'd0);
 
 """
-CHECKS = """
-  initial assume (!rst_n);
+CHECKS = """  initial assume (!rst_n);
 
   always @(*) begin
     if (state == MULTIPLY || state == ADJUST)
