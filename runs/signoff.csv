@@ -1,15 +1,28 @@
 name,figure,value
 genoa_lre,bench_post_match_cycles,8762
-genoa_lre,cell_area_um2,437890
+genoa_lre,cell_area_um2,436250
 genoa_lre,core_area_um2,5.75752e+06
 genoa_lre,die_area_um2,5.86161e+06
-genoa_lre,excepted_endpoints,3622
-genoa_lre,exceptions,16
-genoa_lre,hold_slack_ns,0.08027
+genoa_lre,excepted_endpoints,3487
+genoa_lre,exceptions,21
+genoa_lre,hold_slack_ns,0.049627
 genoa_lre,max_delays_ns,12.5
 genoa_lre,period_ns,12.5
-genoa_lre,power_mw,114.894
-genoa_lre,setup_slack_ns,1.03034
+genoa_lre,power_mw,114.821
+genoa_lre,setup_slack_ns,0.810001
 genoa_lre,synth_cells,23258
 genoa_lre,timed_endpoints,34180
 genoa_lre,wire_length_um,2.16295e+06
+genoa_lre_eco,bench_post_match_cycles,8762
+genoa_lre_eco,cell_area_um2,441570
+genoa_lre_eco,core_area_um2,5.75752e+06
+genoa_lre_eco,die_area_um2,5.86161e+06
+genoa_lre_eco,excepted_endpoints,3487
+genoa_lre_eco,exceptions,21
+genoa_lre_eco,hold_slack_ns,0.100446
+genoa_lre_eco,max_delays_ns,12.5
+genoa_lre_eco,period_ns,12.5
+genoa_lre_eco,power_mw,115.179
+genoa_lre_eco,setup_slack_ns,0.539302
+genoa_lre_eco,synth_cells,23258
+genoa_lre_eco,timed_endpoints,34180

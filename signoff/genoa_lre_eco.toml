@@ -2,12 +2,16 @@ include = ["signoff/genoa_lre.limits.toml", "signoff/genoa_lre.common.toml"]
 design = "design.json"
 patience = 4
 
+# -D layout=build/genoa_lre/layout times the frozen layout on the updated kit
+[vars]
+layout = "build/genoa_lre_eco/layout"
+
 # the ECO's layout; the frozen synthesis netlist, so that equivalence proves
 # the replacements of the banned cells
 [files]
 synth = "build/genoa_lre/synth/genoa_lre.v"
-def = "build/genoa_lre_eco/layout/final.def"
-gds = "build/genoa_lre_eco/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # the updated kit: Liberty with the banned cells marked dont_use, and
 # extraction rules with met1 to met3 capacitance at 1.1 times
