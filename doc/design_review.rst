@@ -6,8 +6,10 @@ the requirements. Each fault below was
 shown with a failing case. The plan was corrected for each, and the last
 column names the test or run that covers it and where it stands.
 
-Status is one of: open (no test or run yet), passing, or failing. Run 07 is
-the whole sign-off whose bench, clock report and scan shift runs give it.
+Status is one of: open (no test or run yet), passing, or failing. The runs
+named are the whole sign-offs whose bench, clock report and scan shift runs
+give it: run 10 for the frozen design and run 11 for the late kit update's
+ECO.
 
 First review
 ------------
@@ -131,3 +133,103 @@ Second review
      - ``rst_n`` clears ``map_ready``; frames are ignored until software
        reloads the map and sets it.
      - bench runs ``reset_core``, ``reset_pixel`` and ``reset_bus``; passing (run 09)
+
+Third review: closure and the late kit update
+---------------------------------------------
+
+The closure of the frozen design and the plan for the late kit update were
+checked by reading and arithmetic against the run 09 layout, its sign-off
+figures and the installed kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, status
+   * - U1
+     - In shift the tester drives the three clocks in phase, yet both modes
+       cut hold between every pair of clocks. The four lockup latches were
+       never timed for hold across domains, so a latch moved onto the
+       capturing clock passed every check.
+     - high
+     - Shift times the three clocks as one synchronous group; the
+       asynchronous bounds apply in the functional mode only.
+     - shift-mode setup and hold through each lockup latch at ss and ff in
+       the sign-off timing; the same latch on the capturing clock fails hold
+       by 0.36 ns at ff (run 10 record); passing (run 10)
+   * - U2
+     - With the clocks synchronous in shift, every functional crossing gets
+       a D-pin hold check that the scan enable does not remove: a Gray
+       pointer bit from a pix_clk flop into a clk synchroniser misses hold
+       by about 0.8 ns at ff, and padding every crossing bit would cost its
+       functional setup.
+     - high
+     - In shift only the hold check of functional paths into another
+       clock's flop D pins is cut, with its reason; their setup stays timed
+       at the shift period, and no hold cell is added on a crossing for
+       shift.
+     - sign-off slack and exception checks in both modes; passing (run 10)
+   * - U3
+     - Run 09's tree is 3.917 ns at ss. The update adds 0.06 to 0.09 ns on
+       the spine's 2,900 um of met3 alone, so 3.98 to 4.01 ns against
+       4.0 ns; the horizontal spine cannot move to met4, which runs
+       vertically and carries the power straps. Measured: 4.018 ns at the
+       updated capacitance.
+     - high
+     - A rib head for each half of the band in every channel, clkbuf_8 and
+       clkbuf_16 below the ribs, and the spine on met3 with 1.2 um spacing;
+       aim 3.75 ns on the installed kit and 3.85 ns at the updated
+       capacitance.
+     - the project's clock report on the routed frozen layout with the
+       installed and the updated extraction rules; passing (run 10: 3.731 ns on the installed kit, 3.829 ns at the updated capacitance; the same after the ECO, run 11)
+   * - U4
+     - The floorplan sized the die from the synthesised netlist, so a change
+       of synthesis settings after RTL freeze moved the outline and every
+       pin (0.92 um in run 09).
+     - medium
+     - Die and core are fixed floorplan settings; the floorplan check fails
+       on a die off the fixed outline or utilisation off 46% by more than a
+       point.
+     - floorplan check in CI; sign-off goal ``die_area_um2``; passing (run 10)
+   * - U5
+     - The delivered constraints sourced the sign-off helper for the port
+       delays, which the chip team does not have.
+     - medium
+     - The hand-off writes each mode's SDC with the port delays resolved
+       against the routed clock arrivals and reads it back on the hand-off
+       netlist.
+     - ``make handoff``; passing (runs 10 and 11)
+   * - U6
+     - A Liberty without the banned cells cannot time the frozen layout or
+       read its synthesis netlist: hold pads and clock stages lose their
+       arcs, and equivalence and gate simulation against the frozen netlist
+       stop.
+     - high
+     - The updated Liberty keeps the banned cells, marked dont_use; the
+       banned-instance check holds the ban.
+     - the ECO's timing of the frozen layout on the updated kit, the ECO
+       sign-off's equivalence and gate simulation on the frozen synthesis
+       netlist, and the banned-instance check; passing (run 11)
+   * - U7
+     - Delay cells cannot be replaced one for one at the fast corner: at ff
+       dlygate4sd3_1 gives 0.383 ns and the slowest allowed cell,
+       clkdlybuf4s50_2, 0.328 ns, so a path padded by two of them at
+       +0.080 ns falls to about -0.03 ns.
+     - medium
+     - Each delay cell is replaced by allowed cells sized for its path's
+       hold at ff and setup at ss.
+     - the ECO sign-off's hold at ff and setup at ss; the changed-instance
+       list; passing (run 11)
+   * - U8
+     - A banned list typed by hand misses families that the rule covers:
+       probe_p_8, probec_p_8 and three lpflow level-shifting buffers are the
+       smallest drives of buffer families too.
+     - medium
+     - The list is generated from the Liberty by rule and compared with the
+       specification's table.
+     - ``make kit-test`` in CI, which also fails on a kit without a named
+       family; passing
