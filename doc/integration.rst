@@ -5,12 +5,19 @@ Genoa-LRE is delivered to the scanner SoC as one hard macro, ``genoa_lre``, on
 sky130hd. The chip receives the routed database, the GDS, an abstract LEF, a
 Liberty timing model and the extracted parasitics for each corner, the routed
 netlist, the constraints of both modes, the pin order and reports of the
-worst paths of each mode, all written from the frozen routed database. The
-figures below are read from the hand-off built from run 09, the frozen layout
-that passed the whole sign-off (*Runs*). Each table that holds a figure of a
-run names that run, so that the tables can be renewed when the hand-off is
-built from a later run. A figure that rests on the SRAMs' typical-only timing
-views is marked as an estimate.
+worst paths of each mode, all written from one routed database. The block is
+delivered twice. Run 10 is the frozen layout on the kit as installed. Run 11
+is the same layout after the ECO for the late kit update, and its views are
+written on the updated kit (*Late kit update*). Each table names the run that
+made its figures. Figures read from the views and the layout reports come
+from the hand-off of each run, and figures that only the sign-off gives
+(clock arrivals, sign-off slack, IR drop and power) come from the whole
+sign-off of that run (*Runs*). Both sign-offs ran on a clean checkout,
+which rebuilt both layouts to the same DEF. Run 10 passed. Run 11 passed
+every check of its design, layout and timing, but its verdict is FAIL,
+because its record check found one measured figure (``wire_length_um``)
+without a recorded value, so run 11 is not yet signed off. A figure that
+rests on the SRAMs' typical-only timing views is marked as an estimate.
 
 Outline
 -------
@@ -25,15 +32,14 @@ no cut-outs. Its size is the ``SIZE`` of the hand-off LEF.
      - width (um)
      - height (um)
      - area (mm2)
-   * - run 09, frozen
+   * - runs 10 and 11
      - 2,964.24
      - 1,977.44
      - 5.862
 
-The outline follows the placed area of the netlist at RTL freeze and stays
-the same through the late kit update. The block must be placed unrotated
-(R0), because the clock pin has to face the clock generator at the south-west
-corner.
+The outline was fixed at RTL freeze from the placed area of that netlist.
+The block must be placed unrotated (R0), because the clock pin has to face
+the clock generator at the south-west corner.
 
 Signals are routed on met1 to met4 inside the block, and met5 carries only
 the power straps. The abstract obstructs li1 to met5 over the whole die, so
@@ -44,10 +50,9 @@ Pins
 
 Every signal pin sits on the die edge. Pins on the west and east edges are
 0.3 x 0.8 um on met3 at a pitch of 2.72 um. Pins on the north and south edges
-alternate between met2 (0.14 x 0.49 um) and met4 (0.3 x 0.8 um), about
-0.92 um apart. Bus bits run in ascending order from south to north on the
-side edges and from west to east on the others. The pins stay put through
-the late kit update.
+alternate between met2 (0.14 x 0.49 um) and met4 (0.3 x 0.8 um), 0.69 or
+1.15 um apart. Bus bits run in ascending order from south to north on the
+side edges and from west to east on the others.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +62,7 @@ the late kit update.
      - ports, in order
      - pins
      - layers
-     - position, run 09 (um)
+     - position, runs 10 and 11 (um)
    * - west, south end
      - core clock and reset
      - ``clk``, ``rst_n``
@@ -94,9 +99,9 @@ the late kit update.
      - 18
      - met2, met4
      - ``scan_in[0..7]`` at x 193.9, 561.4, 929.4, 1,297.4, 1,665.4,
-       2,033.4, 2,401.4 and 2,769.4, each ``scan_out[i]`` about 1 um east
-       of its ``scan_in[i]``, ``scan_en`` at x 1,481.4 and ``test_mode``
-       at 1,482.6
+       2,033.4, 2,401.4 and 2,769.4, each ``scan_out[i]`` 0.69 or 1.15 um
+       east of its ``scan_in[i]``, ``scan_en`` at x 1,481.4 and
+       ``test_mode`` at 1,482.6
 
 The full list, with the layer and the centre of every pin, is
 ``pin_order.txt`` in the hand-off folder (columns ``edge port layer x_um
@@ -213,48 +218,70 @@ the registers, and the port budgets above count from the end of it. The top
 must therefore reach ``clk`` at the block's pin earlier than its own
 registers that exchange data with the block, by the mean latency below, or
 take the difference out of the port budgets. The mean of ``clk`` at the slow
-corner is the figure that the top must allow for.
+corner is the figure that the top must allow for, and it is that of the
+delivery in use.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner, run 09
+   * - corner
+     - run
      - ``clk`` (ns)
      - ``pix_clk`` (ns)
      - ``hclk`` (ns)
    * - ss_100C_1v60
-     - 3.482
-     - 2.251
-     - 2.260
+     - run 10
+     - 3.274
+     - 2.252
+     - 2.178
+   * - ss_100C_1v60
+     - run 11
+     - 3.354
+     - 2.314
+     - 2.238
    * - tt_025C_1v80
-     - 1.967
-     - 1.253
-     - 1.285
+     - run 10
+     - 1.849
+     - 1.267
+     - 1.236
+   * - tt_025C_1v80
+     - run 11
+     - 1.895
+     - 1.303
+     - 1.271
    * - ff_n40C_1v95
-     - 1.339
-     - 0.840
-     - 0.865
+     - run 10
+     - 1.258
+     - 0.850
+     - 0.835
+   * - ff_n40C_1v95
+     - run 11
+     - 1.287
+     - 0.873
+     - 0.858
 
-These are the mean arrivals at the block's registers, measured by the
-sign-off clock check in run 09. The project's clock report times the routed
-``clk`` tree over the flops and the 20 SRAM clock pins together.
+These are the mean arrivals at the block's registers in mode ``func``,
+measured by the sign-off clock check of each run. Mode ``shift`` gives the same means to within 1 ps in both runs. The
+project's clock report times the routed ``clk`` tree over the 5,616 flops
+and the 20 SRAM clock pins together.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` tree at ss, run 09
+   * - ``clk`` tree at ss, run 10, kit as installed
      - figure (ns)
      - limit (ns)
    * - latest sink
-     - 3.917
+     - 3.731
      - 4.0
    * - skew
-     - 0.407
+     - 0.415
      - 0.7
 
-The Liberty models give the spread of each clock inside the block as clock
-tree paths (*Timing views*). The SRAM clock pins load the tree with the
-capacitance of their typical view at every corner.
+The same tree at the updated capacitance, before and after the ECO, is given
+in *Late kit update*. The Liberty models give the spread of each clock inside
+the block as clock tree paths (*Timing views*). The SRAM clock pins load the
+tree with the capacitance of their typical view at every corner.
 
 The Liberty models hold the latency inside their arcs, so the top is timed
 right with them whatever its own tree does. The balancing above decides only
@@ -265,22 +292,41 @@ are given below for a sharp edge at ``clk`` and, for ``xf_valid``, a load of
 .. list-table::
    :header-rows: 1
 
-   * - corner, run 09 models
+   * - corner
+     - models
      - ``xf_valid`` after ``clk`` (ns)
      - ``xf_ready`` setup (ns)
      - ``xf_ready`` hold (ns)
    * - ss_100C_1v60
-     - 4.831
-     - -0.581
-     - 2.719
+     - run 10
+     - 4.610
+     - +0.051
+     - 2.580
+   * - ss_100C_1v60
+     - run 11
+     - 4.703
+     - +0.246
+     - 2.454
    * - tt_025C_1v80
-     - 2.635
-     - -0.443
-     - 1.605
+     - run 10
+     - 2.522
+     - -0.101
+     - 1.515
+   * - tt_025C_1v80
+     - run 11
+     - 2.573
+     - +0.005
+     - 1.447
    * - ff_n40C_1v95
-     - 1.774
-     - -0.383
-     - 1.124
+     - run 10
+     - 1.703
+     - -0.166
+     - 1.068
+   * - ff_n40C_1v95
+     - run 11
+     - 1.733
+     - -0.093
+     - 1.012
 
 Timing views
 ------------
@@ -295,6 +341,8 @@ periods and leaves ``scan_en`` and ``test_mode`` free as layout did, so that
 the model holds both the functional and the shift arcs. It reads the common
 constraints without their input driving cell, because the model would
 otherwise count that cell into every arc, and the top has drivers of its own.
+Run 10 uses the kit's files named below. Run 11 uses the updated copies of
+the same files (*Late kit update*).
 
 .. list-table::
    :header-rows: 1
@@ -302,23 +350,31 @@ otherwise count that cell into every arc, and the top has drivers of its own.
    * - corner
      - cell library
      - extraction rules
-     - ``clk`` minimum period, run 09 (ns)
-     - ``clk`` clock tree path, run 09 (ns)
+     - ``clk`` minimum period, run 10 (ns)
+     - ``clk`` minimum period, run 11 (ns)
+     - ``clk`` clock tree path, run 10 (ns)
+     - ``clk`` clock tree path, run 11 (ns)
    * - ss_100C_1v60
      - ``sky130_fd_sc_hd__ss_100C_1v60``
      - ``rules.openrcx.sky130A.max.calibre``
-     - 11.777
-     - 3.172 to 3.560
+     - 11.929
+     - 12.217
+     - 2.987 to 3.383
+     - 3.042 to 3.473
    * - tt_025C_1v80
      - ``sky130_fd_sc_hd__tt_025C_1v80``
      - ``rules.openrcx.sky130A.nom.calibre``
-     - 6.040
-     - 1.711 to 2.010
+     - 6.241
+     - 6.374
+     - 1.633 to 1.913
+     - 1.661 to 1.963
    * - ff_n40C_1v95
      - ``sky130_fd_sc_hd__ff_n40C_1v95``
      - ``rules.openrcx.sky130A.min.calibre``
-     - 3.863
-     - 1.139 to 1.375
+     - 3.938
+     - 4.013
+     - 1.093 to 1.310
+     - 1.108 to 1.340
 
 The clock tree paths are those of a rising edge at a sharp input slew. The
 minimum period is the clock period less the block's worst setup slack on
@@ -349,11 +405,11 @@ propagated clocks, reads the mode's SDC after the wires, and writes every
 the clock, the reference pin and the ports by name and the delays as
 numbers. The helper's ``source`` line and its variables are left out, and
 everything else of the mode's constraints is written as it stands. For
-example, the transform port's input in ``func`` reads:
+example, the transform port's input in ``func`` of run 10 reads:
 
 .. code-block:: none
 
-   set_input_delay -clock clk -reference_pin [get_pins {u_core_registers.held_address[2]$_DFFE_PP_/CLK}] -max 6.0 [get_ports {xf_ready}]
+   set_input_delay -clock clk -reference_pin [get_pins {u_core_registers.drop_count[12]$_DFFE_PN0P_/CLK}] -max 6.0 [get_ports {xf_ready}]
 
 The reference register is chosen at the slow corner, because the port
 budgets, the insertion delay limit and the setup checks that the budgets
@@ -365,24 +421,41 @@ arrival at every corner, so a port delay follows the tree at ff as well.
    :header-rows: 1
 
    * - clock
-     - reference pin, run 09 (both modes)
-     - mean arrival at ss in the hand-off session, run 09 (ns)
+     - run
+     - reference pin (both modes)
+     - mean arrival at ss in the hand-off session (ns)
    * - ``clk``
-     - ``u_core_registers.held_address[2]$_DFFE_PP_/CLK``
-     - 3.575
+     - run 10
+     - ``u_core_registers.drop_count[12]$_DFFE_PN0P_/CLK``
+     - 3.356
+   * - ``clk``
+     - run 11
+     - ``u_matcher.lanes[15].u_lane.descriptor[29]$_DFFE_PP_/CLK``
+     - 3.446
    * - ``pix_clk``
-     - ``u_pixel_fifo.entries[15][9]$_DFFE_PP_/CLK``
-     - 2.317
+     - run 10
+     - ``u_pixel_fifo.entries[0][5]$_DFFE_PP_/CLK``
+     - 2.336
+   * - ``pix_clk``
+     - run 11
+     - ``u_pixel_fifo.entries[15][2]$_DFFE_PP_/CLK``
+     - 2.401
    * - ``hclk``
-     - ``u_register_file.pixel_drops[4]$_DFF_PN0_/CLK``
-     - 2.197
+     - run 10
+     - ``u_register_file.pixel_drops[1]$_DFF_PN0_/CLK``
+     - 2.179
+   * - ``hclk``
+     - run 11
+     - ``u_register_file.pixel_drops[5]$_DFF_PN0_/CLK``
+     - 2.238
 
 The hand-off session extracts and times the wires with the flow's own tools,
 so its means are not those of the sign-off clock check (*Clock insertion
 delay*). The reference pins depend on the routed tree. The files must be
 written again, by ``make handoff``, whenever the block's clock tree or
 netlist changes, since a reference register may then lie away from the mean
-or be gone.
+or be gone. The SDC of one run must therefore be used only with the netlist
+and parasitics of that run.
 
 The files propagate the clocks only where the Tcl variable
 ``::clock_tree_built`` is 1, as the flow sets it after the clock tree. A
@@ -398,7 +471,7 @@ SDC gives on the routed database, port delays and everything else.
 .. list-table::
    :header-rows: 1
 
-   * - mode, run 09
+   * - mode, runs 10 and 11
      - port delays
      - ports with a delay
      - constraints in all
@@ -411,12 +484,13 @@ SDC gives on the routed database, port delays and everything else.
      - 282
      - 12,717
 
-With the ``-max 9.0`` output delay of the bus port taken out of the ``func``
-file, the check stops with ``genoa_lre_func.sdc gives 70 constraints fewer
-and 70 more than the mode's own SDC``. With a ``source`` line put back it
-stops with ``genoa_lre_func.sdc still sources a file``, and with a reference
-pin that the netlist lacks the read itself stops (``set_input_delay:
--reference_pin names nothing``).
+The check was also run on copies of run 10's ``func`` file. With the
+``-max 9.0`` output delay of the bus port taken out, it stops with
+``genoa_lre_func.sdc gives 70 constraints fewer and 70 more than the mode's
+own SDC``. With a ``source`` line put back it stops with
+``genoa_lre_func.sdc still sources a file``, and with a reference pin that
+the netlist lacks the read itself stops (``set_input_delay: -reference_pin
+names nothing``).
 
 Worst-path reports
 ------------------
@@ -434,42 +508,138 @@ capacitance and input pins, to three decimals.
 .. list-table::
    :header-rows: 1
 
-   * - mode, run 09
+   * - mode
      - corner
+     - run
      - setup WNS (ns)
      - hold WNS (ns)
      - worst setup path
      - worst hold path
    * - ``func``
      - ss_100C_1v60
-     - +0.723
-     - +0.485
-     - ``u_hessian.dyy[1]$_DFF_P_`` to ``u_hessian.product_low[19]$_DFF_P_``
-     - ``scan_in[5]`` to ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
+     - run 10
+     - +0.571
+     - +0.365
+     - ``u_ransac.verify_c[0]$_DFFE_PP_`` to
+       ``u_ransac.u_lane0.predicted_x[24]$_DFF_P_``
+     - ``scan_in[4]`` to
+       ``u_matcher.lanes[12].u_lane.descriptor[19]$_DFFE_PP_``
+   * - ``func``
+     - ss_100C_1v60
+     - run 11
+     - +0.283
+     - +0.471
+     - ``u_ransac.verify_c[0]$_DFFE_PP_`` to
+       ``u_ransac.u_lane0.predicted_x[24]$_DFF_P_``
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
    * - ``func``
      - ff_n40C_1v95
-     - +4.540
-     - +0.082
+     - run 10
+     - +4.494
+     - +0.057
      - ``u_reference_map.u_word0.u_macro`` (SRAM) to
        ``u_reference_map.bus_word0[15]$_DFFE_PP_`` (estimate)
-     - ``hwdata[22]`` to ``u_ahb_slave.access_write_data[22]$_DFFE_PP_``
+     - ``u_ransac.u_solver.quotient_negative$_DFFE_PP_`` to
+       ``u_reference_map.bus_word0[19]$_DFFE_PP_``
+   * - ``func``
+     - ff_n40C_1v95
+     - run 11
+     - +4.472
+     - +0.111
+     - ``u_reference_map.u_word0.u_macro`` (SRAM) to
+       ``u_reference_map.bus_word0[15]$_DFFE_PP_`` (estimate)
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
    * - ``shift``
      - ss_100C_1v60
-     - +7.305
-     - +0.485
-     - ``rst_n`` to ``u_core_registers.cfg_window_y[6]$_DFFE_PN1P_`` (recovery)
-     - ``scan_in[5]`` to ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
+     - run 10
+     - +7.122
+     - +0.365
+     - ``rst_n`` to ``u_pixel_fifo.read_binary[3]$_DFFE_PN0P_`` (recovery)
+     - ``scan_in[4]`` to
+       ``u_matcher.lanes[12].u_lane.descriptor[19]$_DFFE_PP_``
+   * - ``shift``
+     - ss_100C_1v60
+     - run 11
+     - +7.018
+     - +0.471
+     - ``rst_n`` to ``u_hessian.tag[1][2]$_DFF_PN0_`` (recovery)
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
    * - ``shift``
      - ff_n40C_1v95
-     - +10.573
-     - +0.082
-     - ``rst_n`` to ``u_core_registers.cfg_window_y[6]$_DFFE_PN1P_`` (recovery)
-     - ``hwdata[22]`` to ``u_ahb_slave.access_write_data[22]$_DFFE_PP_``
+     - run 10
+     - +10.495
+     - +0.057
+     - ``rst_n`` to ``u_pixel_fifo.read_binary[3]$_DFFE_PN0P_`` (recovery)
+     - ``u_ransac.u_solver.quotient_negative$_DFFE_PP_`` to
+       ``u_reference_map.bus_word0[19]$_DFFE_PP_``
+   * - ``shift``
+     - ff_n40C_1v95
+     - run 11
+     - +10.464
+     - +0.111
+     - ``rst_n`` to ``u_pixel_fifo.read_binary[3]$_DFFE_PN0P_`` (recovery)
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
 
-No path fails, so the total negative slack is 0 in every report. The
-reports use the flow's own extraction and timer. At ss they read less setup
-slack than the sign-off timing check of the same layout, whose figures are
-in the run record. A path that starts or ends at an SRAM is an estimate.
+No path fails, so the total negative slack is 0 in every report. A path that
+starts or ends at an SRAM is an estimate. The reports use the flow's own
+extraction and timer. The sign-off timing check of the same layouts, with
+its own extraction and every corner, gives the worst slacks below, and these
+are the figures that the sign-off judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, run 10 (ns)
+     - hold, run 10 (ns)
+     - setup, run 11 (ns)
+     - hold, run 11 (ns)
+   * - ``func``
+     - ss_100C_1v60
+     - +0.810
+     - +0.380
+     - +0.539
+     - +0.503
+   * - ``func``
+     - tt_025C_1v80
+     - +3.977
+     - +0.149
+     - +3.939
+     - +0.217
+   * - ``func``
+     - ff_n40C_1v95
+     - +4.464
+     - +0.050
+     - +4.435
+     - +0.100
+   * - ``shift``
+     - ss_100C_1v60
+     - +7.254
+     - +0.380
+     - +7.160
+     - +0.503
+   * - ``shift``
+     - tt_025C_1v80
+     - +9.533
+     - +0.149
+     - +9.481
+     - +0.217
+   * - ``shift``
+     - ff_n40C_1v95
+     - +10.496
+     - +0.050
+     - +10.463
+     - +0.100
+
+At ss the reports read less setup slack than the sign-off, and at ff a
+little more hold slack, so the sign-off figures are the ones to budget with.
+In ``shift`` the setup figure of the sign-off is the recovery check of
+``rst_n``, as in the reports.
 
 Power
 -----
@@ -480,10 +650,10 @@ cells, met4 straps running north and south (1.6 um wide at a pitch of
 the SRAMs too (1.6 um wide at a pitch of 27.2 um). The met5 straps join the
 met4 supply rings of the SRAMs. The supply pins are met5 stubs of 3.4 x
 1.6 um at both ends of every met5 strap, on the west and east edges, which
-is 142 pins of ``VDD`` and 144 of ``VSS`` in run 09. The block was analysed
-with the supply entering at these feed points and nowhere else, so the top
-must join every one of them on both edges. ``power_feeds.txt`` in the
-hand-off folder lists each feed point with its net, layer and centre.
+is 142 pins of ``VDD`` and 144 of ``VSS`` in runs 10 and 11. The block was
+analysed with the supply entering at these feed points and nowhere else, so
+the top must join every one of them on both edges. ``power_feeds.txt`` in
+the hand-off folder lists each feed point with its net, layer and centre.
 
 Each SRAM is taken to draw 6 mW at 80 MHz, on top of the clock pin power of
 its Liberty view. This figure is the specification's and not a measurement,
@@ -500,31 +670,45 @@ block's figure.
    :header-rows: 1
 
    * - rail
-     - worst drop in the block, run 09
+     - run
+     - worst drop in the block
      - share left to the top
    * - ``VDD``
+     - run 10
+     - 6.86 mV, 0.381% of 1.80 V
+     - 1.62%, 29.1 mV
+   * - ``VDD``
+     - run 11
+     - 6.87 mV, 0.382% of 1.80 V
+     - 1.62%, 29.1 mV
+   * - ``VSS``
+     - run 10
      - 6.89 mV, 0.383% of 1.80 V
      - 1.62%, 29.1 mV
    * - ``VSS``
-     - 6.91 mV, 0.384%
+     - run 11
+     - 6.90 mV, 0.384% of 1.80 V
      - 1.62%, 29.1 mV
 
 .. list-table::
    :header-rows: 1
 
-   * - power at tt, run 09
-     - mW
+   * - power at tt
+     - run 10 (mW)
+     - run 11 (mW)
    * - block in all
-     - 114.9
+     - 114.8
+     - 115.2
    * - the ten SRAMs
      - 93.1
+     - 93.1
 
-The drops and the power were measured by the sign-off IR and power checks in
-run 09, at the typical corner and the activity of the testbench's workload.
-The SRAMs' share is the specification's 6 mW each and the clock pin power of
-their typical views, so the power and the drops are estimates. A later
-layout that draws more must keep its drop within the figures above, or give
-the top a new share.
+The drops and the power were measured by the sign-off IR and power checks of
+each run, at the typical corner and the activity of the testbench's
+workload. The SRAMs' share is the specification's 6 mW each and the clock
+pin power of their typical views, so the power and the drops are estimates.
+A later layout that draws more must keep its drop within the share above, or
+give the top a new share.
 
 Hand-off files
 --------------
@@ -535,58 +719,74 @@ corner and the reports of each mode at ss and ff are written in sessions of
 their own, and the session of a mode at ss also writes that mode's SDC. A
 last session writes the abstract and the netlists, copies the database, the
 GDS, the pin order and the feed points, and checks every view, and a fresh
-session for each mode then checks its SDC (*Constraints*).
+session for each mode then checks its SDC (*Constraints*). The ECO's views
+have the same names in ``build/genoa_lre_eco/layout/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-     - size, run 09
+     - size, run 10
+     - size, run 11
    * - ``genoa_lre.odb``
      - routed database
-     - 231.0 MB
+     - 231.2 MB
+     - 231.4 MB
    * - ``genoa_lre.gds``
      - layout with the cells, the SRAMs and metal fill merged in
-     - 180.9 MB
+     - 181.1 MB
+     - 181.1 MB
    * - ``genoa_lre.lef``
      - abstract: size, pins with antenna figures, obstructions on li1 to met5
+     - 0.14 MB
      - 0.14 MB
    * - ``genoa_lre_ss_100C_1v60.lib``, ``genoa_lre_tt_025C_1v80.lib``,
        ``genoa_lre_ff_n40C_1v95.lib``
      - timing models, one for each corner
      - 0.61, 0.67 and 0.69 MB
+     - 0.63, 0.69 and 0.70 MB
    * - ``genoa_lre.v``
      - routed netlist without supply connections, filler instances included
      - 26.8 MB
+     - 26.9 MB
    * - ``genoa_lre_power.v``
      - routed netlist with the ``VDD`` and ``VSS`` connections of every cell
-     - 52.0 MB
+     - 52.1 MB
+     - 52.1 MB
    * - ``genoa_lre_ss_100C_1v60.spef``, ``genoa_lre_tt_025C_1v80.spef``,
        ``genoa_lre_ff_n40C_1v95.spef``
      - extracted parasitics, one for each corner
-     - 49.7, 48.1 and 46.4 MB
+     - 49.2, 47.6 and 45.9 MB
+     - 50.6, 49.2 and 47.5 MB
    * - ``genoa_lre_func.sdc``, ``genoa_lre_shift.sdc``
      - standalone constraints of each mode
+     - 11 kB each
      - 11 kB each
    * - ``reports/func_ss_100C_1v60.rpt``, ``reports/func_ff_n40C_1v95.rpt``,
        ``reports/shift_ss_100C_1v60.rpt``, ``reports/shift_ff_n40C_1v95.rpt``
      - worst setup and hold paths of each mode at ss and ff
-     - 95 to 144 kB
+     - 97 to 152 kB
+     - 96 to 154 kB
    * - ``pin_order.txt``, ``power_feeds.txt``
      - pin positions and supply feed points
      - 14 kB and 7 kB
+     - 14 kB and 7 kB
+   * - ``changed_instances.csv``
+     - instances that the ECO changed, added or removed
+     -
+     - 0.54 MB
 
 The hand-off fails if a view is missing or empty, if a view lacks its first
 line (``MACRO``, ``module``, ``cell``, ``*DESIGN``, ``create_clock`` or the
 worst slack of a report), if a mode's SDC does not stand alone, if a port has
 no pin in the LEF, or if a pin lies outside met1 to met4 for a signal or met4
-and met5 for a supply. Given an empty typical Liberty it stops with
-``hand-off view .../genoa_lre_tt_025C_1v80.lib is missing or empty``, and
-given a database with ``xf_valid`` moved to met5 it stops with ``port xf_valid
-is on met5 in the abstract, outside met1 met2 met3 met4``. In the GDS every
-pin shape is also on datatype 20, so that the top's wires that end on a pin
-are whole metal.
+and met5 for a supply. On run 10's views, given an empty typical Liberty it
+stops with ``hand-off view .../genoa_lre_tt_025C_1v80.lib is missing or
+empty``, and given a copy of the database with ``xf_valid`` moved to met5 it
+stops with ``port xf_valid is on met5 in the abstract, outside met1 met2 met3
+met4``. In the GDS every pin shape is also on datatype 20, so that the top's
+wires that end on a pin are whole metal.
 
 The kit and the database can be changed through the environment, so that the
 same script delivers the ECO on the updated kit. The GDS is taken from beside
@@ -612,38 +812,164 @@ database's folder.
      - routed database
      - ``final.odb`` of the layout folder
 
-On the database of run 09, with four threads and one session at a time, the
-three timing sessions took 12 to 15 s each, the four report sessions 10 to
-11 s each, the last session 3 s and each SDC check 1 s, 87 s in all.
+With eight threads and one session at a time, the hand-off of run 10 took
+73 s (10 to 20 s for each timing model, 6 to 7 s for each report, 2 s for
+the last session and 1 s for each SDC check), and that of run 11 took 89 s
+(13 to 17 s, 7 to 11 s, 3 s and 1 s).
 
 Late kit update
 ---------------
 
-The block will be taken through the late kit update by an ECO on the frozen
-routed database. The update bans the ``dlygate`` and ``dlymetal`` delay
-cells, the smallest drive of every buffer, clock buffer and inverter, and
-the ``a2bb2oi`` and ``o2bb2ai`` families, and raises the capacitance per
-unit length of met1 to met3 by 10%. The SRAMs and the pins stay where they
-are, so the outline, the pin list and the feed points above do not change.
-The database, Liberty models, netlists, parasitics, constraints, reports and
-GDS are delivered again after the ECO, with a list of the changed
-instances, and the ECO must keep every port budget above at the new
-capacitance.
+The late kit update bans the ``dlygate`` and ``dlymetal`` delay cells, the
+smallest drive of every buffer, clock buffer and inverter, and the
+``a2bb2oi`` and ``o2bb2ai`` families, and raises the capacitance per unit
+length of met1 to met3 by 10%. The block takes it by an ECO on the routed
+database of run 10, which gives run 11. The ECO's database, GDS, Liberty
+models, netlists, parasitics, constraints and reports replace the frozen
+ones as a set, and a list of the changed instances comes with them. In the
+tables above, every figure of run 11 stands next to that of run 10.
 
-The clock insertion delay will rise. The specification expects about
-0.15 ns from the extra capacitance. The flow times the tree of run 09 on
-placement estimates with met1 to met3 at both capacitances, and the top
-should leave that margin when it balances its tree against the block.
+Boundary
+~~~~~~~~
+
+The outline, the SRAMs, the pins and the feed points do not move. Two checks
+hold this. The ECO's own macro check compares the DEF of run 11 with that of
+run 10 and fails on an SRAM that is missing, moved, turned or of another
+master, and on a pin that differs in layer, shape or placement (run 11:
+``macros: 10 macros and 292 pins compared``, PASS). The ECO's sign-off keeps
+the ports, pins, pin order and outline of the frozen database in its frozen
+check (run 11: no change in any of the four). ``pin_order.txt`` and
+``power_feeds.txt`` of run 11 are copies of those of run 10.
+
+The abstract of run 11 differs from that of run 10 only in the antenna
+figures of 133 signal pins, because the ECO changed the first or last cell
+on those nets. On 114 outputs the driver was a banned smallest drive and is
+now the next one (``inv_1`` became ``inv_2`` on 113 of them), which raises
+the diffusion area. On 19 inputs the gate area changed. Eleven of them fed a
+delay cell that is now a clock delay buffer, six an ``inv_1`` that is now an
+``inv_2`` and one a buffer that repair resized, and ``xf_ready`` now enters
+a hold buffer. The top must check the antennas of its nets into the block
+against the abstract of the delivery in use.
+
+Timing views on the updated kit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models, parasitics and reports of run 11 are written with the
+updated Liberty, in which the banned cells stay but are marked
+``dont_use``, and with the updated extraction rules, in which every
+capacitance of a met1, met2 or met3 wire is 1.1 times that of the installed
+kit. Their minimum periods and clock tree paths are in *Timing views*, the
+transform port arcs in *Clock insertion delay*, and the worst slacks of the
+hand-off reports and the sign-off in *Worst-path reports*. The worst setup
+path of ``func`` at ss is the same verify-lane path in both runs, where the
+added capacitance lands on the long nets, so the minimum period of ``clk``
+rises at every corner. The SDC of both modes is written again for run 11,
+with other reference registers (*Constraints*).
+
+Clock tree at the new capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's clock report times the ``clk`` tree at ss with the updated
+Liberty and the wires extracted with the updated max rules. The ECO's first
+stage measured the frozen tree of run 10 this way, and the same report was
+made on run 11.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` tree at ss, run 09 placement estimates
-     - latest sink (ns)
-     - skew (ns)
-   * - met1 to met3 as installed
-     - 3.733
-     - 0.324
-   * - met1 to met3 at 1.1 times their capacitance
-     - 3.807
-     - 0.306
+   * - ``clk`` tree at ss, updated capacitance
+     - run 10, before the ECO (ns)
+     - run 11, after the ECO (ns)
+     - limit (ns)
+   * - latest sink
+     - 3.829
+     - 3.829
+     - 4.0
+   * - earliest sink
+     - 3.377
+     - 3.377
+     -
+   * - skew
+     - 0.453
+     - 0.453
+     - 0.7
+
+The frozen tree was already within both limits at the new capacitance, so
+the ECO did not resize it. The arrivals at the SRAM clock pins changed by at
+most 2 ps. The latest sink is ``u_reference_map.bus_word1[27]$_DFFE_PP_/CLK``
+and the earliest ``u_line_buffers.pixel_line[1].u_sram.u_macro/clk1`` in
+both.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+``changed_instances.csv`` lists every instance of run 11 whose cell differs
+from run 10, and every instance added or removed, with the columns
+``instance``, ``cell before``, ``cell after`` and ``reason``. An added
+instance has an empty cell before, and a removed one an empty cell after. Fill, tap and decap cells are counted in the summary at the end of
+the file and not listed. The reasons are defined in *Genoa-LRE
+specification*, section *ECO checks*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason, run 11
+     - instances
+   * - banned cell, next drive
+     - 5,695
+   * - banned cell, removed
+     - 117
+   * - banned cell, replacement
+     - 220
+   * - added by hold repair
+     - 57
+   * - added by antenna repair
+     - 7
+   * - added by repair
+     - 2
+   * - resized by repair
+     - 1
+   * - in all
+     - 6,099
+
+Run 10 held 5,812 banned instances and run 11 holds none. Each smallest
+buffer or inverter became the next drive of its family. The 103
+``a2bb2oi`` and ``o2bb2ai`` instances were each replaced by two cells, and
+the 14 delay cells each by one clock delay buffer sized for its path at ff
+and ss, which gives the 220 replacements.
+
+Rebuilding the ECO
+~~~~~~~~~~~~~~~~~~
+
+``make eco-handoff`` rebuilds the ECO's views from the checkout. It writes
+the updated kit from the installed one if needed, runs the ECO on the frozen
+``final.odb`` (which make rebuilds from the frozen RTL and scripts), runs
+the ECO's checks, which write ``changed_instances.csv``, and then runs
+``make handoff`` on the ECO's layout with ``HANDOFF_LIB_DIR`` and
+``HANDOFF_RCX_DIR`` set to the updated kit. The clock report after the ECO
+is written by ``make eco``. ``make signoff-eco`` runs all of these and a
+scan shift through the ECO's netlist, and then the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make variable
+     - contents
+     - default
+   * - ``KIT``
+     - folder of the updated kit (``lib``, ``rcx``, ``setRC.tcl``,
+       ``banned.txt``), written by ``scripts/kit_update.py`` from the
+       installed kit in ``$PDK_ROOT``
+     - ``build/kit``
+   * - ``KIT_DIR``
+     - updated kit that the ECO's stages read
+     - ``$(KIT)``
+   * - ``ECO_START_DIR``
+     - layout folder of the frozen database
+     - ``build/genoa_lre/layout``
+   * - ``ECO_LAYOUT``
+     - layout folder of the ECO, with its ``handoff`` folder
+     - ``build/genoa_lre_eco/layout``
+
+The hand-off of the ECO always reads the updated kit from ``KIT``, so a kit
+in another folder must be given as ``KIT`` and not as ``KIT_DIR`` alone.
