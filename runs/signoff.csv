@@ -26,3 +26,4 @@ genoa_lre_eco,power_mw,115.179
 genoa_lre_eco,setup_slack_ns,0.539302
 genoa_lre_eco,synth_cells,23258
 genoa_lre_eco,timed_endpoints,34180
+genoa_lre_eco,wire_length_um,2.15222e+06
