@@ -102,3 +102,21 @@ linked in the first column.
      - 0
      - 0
      - 36,721
+   * - :doc:`10_frozen_closure`
+     - 16 lanes
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS
+     - +0.571 (flow), +0.810 (sign-off)
+     - 0
+     - +0.057 (flow), +0.050 (sign-off)
+     - 0
+     - 0
+     - 36,255 (sign-off)
+   * - :doc:`11_kit_update_eco`
+     - 16 lanes, updated kit
+     - ECO on run 10's database to GDS; whole sign-off with ``--release``
+     - +0.283 (flow), +0.539 (sign-off)
+     - 0
+     - +0.127 (flow), +0.100 (sign-off)
+     - 0
+     - 0
+     - 36,424 (sign-off)
