@@ -14,9 +14,9 @@ from the hand-off of each run, and figures that only the sign-off gives
 (clock arrivals, sign-off slack, IR drop and power) come from the whole
 sign-off of that run (*Runs*). Both sign-offs ran on a clean checkout,
 which rebuilt both layouts to the same DEF. Run 10 passed. Run 11 passed
-every check of its design, layout and timing, but its verdict is FAIL,
-because its record check found one measured figure (``wire_length_um``)
-without a recorded value, so run 11 is not yet signed off. A figure that
+every check of its design, layout and timing in its first run, whose
+record check failed on one figure (``wire_length_um``) missing from the
+record; once it was recorded, the rerun ended SIGNOFF PASS. A figure that
 rests on the SRAMs' typical-only timing views is marked as an estimate.
 
 Outline

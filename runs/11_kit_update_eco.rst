@@ -171,8 +171,18 @@ of ports, pins, pin order and outline. The goals held: die 5,861,607 um2,
 utilisation 46.4% (at most 47.5%), ``post_match_cycles`` 8,762.
 
 The routing check was then run alone with ``--record``, and the ECO's whole
-sign-off with ``--release`` again. When this record was written its
-rerun had passed every check up to LVS, with DRC still running.
+sign-off with ``--release`` again: SIGNOFF PASS, with 30 checks passed
+(``lock``, ``rebuilt``, ``levels`` and ``faults`` not applicable) and the
+figures above.
+
+.. code-block:: none
+
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS genoa_lre_eco: 30 passed; not applicable: lock, rebuilt,
+   levels, faults
 
 The project's own checks on the ECO passed in the same ``make signoff``: no
 banned instance, the ten macros and 292 pins unchanged, the changed-instance

@@ -113,7 +113,8 @@ linked in the first column.
      - 36,255 (sign-off)
    * - :doc:`11_kit_update_eco`
      - 16 lanes, updated kit
-     - ECO on run 10's database to GDS; whole sign-off with ``--release``
+     - ECO on run 10's database to GDS; whole sign-off with ``--release``,
+       SIGNOFF PASS on the rerun
      - +0.283 (flow), +0.539 (sign-off)
      - 0
      - +0.127 (flow), +0.100 (sign-off)
