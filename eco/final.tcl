@@ -18,9 +18,13 @@ require_macros_kept
 save_stage final
 write_verilog $build_dir/final.v
 
-# changed instances against the frozen layout
+# changed instances against the start layout
 set reasons [dict create]
-foreach stage {replace repair route} {
+set change_stages {replace repair route}
+if {[info exists ::env(ECO_CHANGE_STAGES)]} {
+  set change_stages $::env(ECO_CHANGE_STAGES)
+}
+foreach stage $change_stages {
   set in [open $report_dir/${stage}_changes.txt]
   gets $in
   while {[gets $in line] >= 0} {

@@ -5,7 +5,12 @@ source $flow_root/eco/common.tcl
 
 set antenna_rounds 3
 
-load_eco_stage $build_dir/repair.odb
+# the spare stage of release 1.1 routes from its own database
+set route_start repair
+if {[info exists ::env(ECO_ROUTE_START)]} {
+  set route_start $::env(ECO_ROUTE_START)
+}
+load_eco_stage $build_dir/$route_start.odb
 set block [ord::get_db_block]
 set start_cells [cell_snapshot]
 set_routing_layers -signal $signal_layers -clock $clock_layers
