@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco eco-checks eco-scan-shift eco-handoff mutant-proof clean FORCE
+.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco signoff-spares eco-checks eco-scan-shift eco-handoff spares-checks spares-fingerprint spares-scan-shift spares-handoff spare-check-test mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 # hand-off sessions share the run-time SRAM view copies
 .NOTPARALLEL: handoff
@@ -173,12 +173,12 @@ pictures: $(LAYOUT)/final.odb
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# every check of the sign-off command on the frozen layout and on the ECO's,
-# each after the project's own scripts
-# SIGNOFF_FLAGS takes the command's --record and --release
+# every check of the sign-off command on each layout of the chain (frozen,
+# release 1.0 ECO, release 1.1 spares), each after the project's own scripts
+# and on its own kit. SIGNOFF_FLAGS takes the command's --record and --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-spares
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -208,6 +208,7 @@ eco-check-test: $(KIT)/kit.txt $(LAYOUT)/place.odb
 # the ECO on the frozen routed database, its own checks against the frozen
 # layout, scan shift through its netlist and its hand-off on the updated kit
 include eco/eco.mk
+include eco/spares/spares.mk
 
 ECO_DEF := $(ECO_LAYOUT)/final.def
 ECO_HANDOFF := $(ECO_LAYOUT)/handoff
@@ -234,8 +235,48 @@ mutant-proof:
 	python3 tests/mutants/sampler_step.py
 	! python3 tests/mutants/sampler_step.py --fault
 
+# release 1.1: the spare checks, each seen to fail in spare-check-test, scan
+# shift through the spare layout's netlist, the fingerprint of its base and
+# the hand-off with the spare list
+SPARE_DEF := $(SPARE_LAYOUT)/final.def
+SPARE_GDS := $(SPARE_LAYOUT)/final.gds
+SPARE_HANDOFF := $(SPARE_LAYOUT)/handoff
+SPARE_FINGERPRINT := eco/spares/release_1_1.json
+
+spares-checks: $(SPARE_GDS) $(KIT)/kit.txt
+	python3 scripts/spare_check.py count --def $(SPARE_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
+	python3 scripts/spare_check.py distance --def $(SPARE_DEF)
+	python3 scripts/spare_check.py ties --def $(SPARE_DEF)
+	python3 scripts/spare_check.py flops --def $(SPARE_DEF) --chains $(SCAN_CHAINS)
+	python3 scripts/spare_check.py changes --start $(ECO_DEF) --final $(SPARE_DEF) --out $(SPARE_LAYOUT)/changed_instances.csv
+	python3 scripts/spare_check.py list --def $(SPARE_DEF) --out $(SPARE_LAYOUT)/spare_list.csv
+	python3 scripts/eco_check.py banned --def $(SPARE_DEF) --banned $(KIT)/banned.txt
+	python3 scripts/eco_check.py macros --start $(ECO_DEF) --final $(SPARE_DEF)
+	python3 scripts/check_floorplan.py --only scan --def $(SPARE_DEF) --chains $(SCAN_CHAINS)
+	$(PYTHON_EXE) scripts/fingerprint.py compare --def $(SPARE_DEF) --gds $(SPARE_GDS) --ref $(SPARE_FINGERPRINT)
+
+# writes the committed fingerprint; run only on the released 1.1 layout
+spares-fingerprint: $(SPARE_GDS)
+	$(PYTHON_EXE) scripts/fingerprint.py write --def $(SPARE_DEF) --gds $(SPARE_GDS) --out $(SPARE_FINGERPRINT)
+
+spares-scan-shift: $(SPARE_LAYOUT)/final.odb
+	python3 tests/scan/scan_shift.py --netlist $(SPARE_LAYOUT)/final.v --chains $(SCAN_CHAINS) \
+	  --work $(BUILD)_spares/scan --threads $(TOOL_THREADS)
+
+spares-handoff: $(SPARE_GDS) spares-checks
+	cp $(LAYOUT)/pin_order.txt $(LAYOUT)/power_feeds.txt $(SPARE_LAYOUT)/
+	HANDOFF_LIB_DIR=$(abspath $(KIT))/lib HANDOFF_RCX_DIR=$(abspath $(KIT))/rcx \
+	  $(MAKE) handoff LAYOUT=$(SPARE_LAYOUT) -o $(SPARE_LAYOUT)/final.odb -o $(SPARE_GDS)
+	cp $(SPARE_LAYOUT)/changed_instances.csv $(SPARE_LAYOUT)/spare_list.csv $(SPARE_HANDOFF)/
+
+signoff-spares: spares spares-checks spares-scan-shift spares-handoff
+	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_spares
+
+spare-check-test: $(KIT)/kit.txt $(LAYOUT)/place.odb
+	$(PYTHON_EXE) tests/spares/run.py --def $(LAYOUT)/place.def --banned $(KIT)/banned.txt
+
 # continuous integration
-test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test mutant-proof
+test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test spare-check-test mutant-proof
 
 clean:
 	rm -rf $(BUILD)

@@ -515,7 +515,9 @@ def check_scan(design, lefs, chain_file, report):
             if master.get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
                 drivers[net] = (inst, pin)
 
-    # the cell or port behind a net, through buffers and pairs of inverters
+    # the cell or port behind a net, through buffers and pairs of inverters.
+    # clkdlybuf4s cells are followed too, because the kit update replaced the
+    # dlygate hold pads with them
     def source(net):
         inverted = False
         for _ in range(64):
@@ -525,7 +527,7 @@ def check_scan(design, lefs, chain_file, report):
             master = components[driver[0]]["master"]
             if re.search(r"__((clk)?inv|bufinv)_", master):
                 inverted = not inverted
-            elif not re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
+            elif not re.search(r"__(buf|clkbuf|clkdlybuf4s|dlygate|dlymetal)", master):
                 break
             net = pin_net.get((driver[0], "A"))
         return None if inverted else driver
@@ -551,11 +553,26 @@ def check_scan(design, lefs, chain_file, report):
     unknown = [name for name in members if name not in components]
     report.result("scan", not unknown, "%d flops in chains%s" % (
         len(members), ("; not in the DEF: " + " ".join(unknown[:5])) if unknown else ""))
-    scan_flops = [name for name, entry in components.items()
-                  if re.search(r"__s(e)?df", entry["master"]) and (name, "SCE") in pin_net]
+    flop_master = re.compile(r"^sky130_fd_sc_hd__(df|edf|sdf|sedf)[a-z]*_\d+$")
+    scan_master = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
+    flops = {name: entry["master"] for name, entry in components.items() if flop_master.search(entry["master"])}
+
+    # a spare flop is left out while its outputs are open; once used it must be in a chain
+    def unused_spare(name):
+        outputs = [pin for pin, info in lefs.get(flops[name], {}).get("pins", {}).items()
+                   if info["direction"] == "OUTPUT"]
+        return (name.startswith("spare_") and bool(outputs)
+                and all(len(design["nets"].get(pin_net.get((name, pin)), [])) <= 1 for pin in outputs))
+
+    spares = {name for name in flops if unused_spare(name)}
+    scan_flops = [name for name, master in flops.items() if scan_master.search(master) and name not in spares]
     missing = set(scan_flops) - set(members)
-    report.result("scan", not missing, "%d scan flops in the DEF, %d outside every chain"
-                  % (len(scan_flops), len(missing)))
+    report.result("scan", not missing, "%d scan flops in the DEF, %d outside every chain%s"
+                  % (len(scan_flops), len(missing), ("; " + " ".join(sorted(missing)[:5])) if missing else ""))
+    plain = sorted(name for name, master in flops.items() if not scan_master.search(master) and name not in spares)
+    report.result("scan", not plain, "%d flops of any master, %d unused spares left out, %d not scan flops%s"
+                  % (len(flops), len(spares), len(plain),
+                     ("; " + " ".join("%s (%s)" % (name, flops[name]) for name in plain[:5])) if plain else ""))
 
     ends = []
     for index, chain in sorted(chains.items()):
