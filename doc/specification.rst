@@ -693,3 +693,159 @@ cells are counted in the summary at the end of the file and not listed.
 
 A prefix other than ``eco_replace_`` and ``port_buffer_`` counts only when a
 digit or an underscore follows it.
+
+Spare cells
+-----------
+
+Release 1.1 is release 1.0 with spare cells added in free sites, so that a
+later functional fix can be made in metal alone. Nothing else changes: every
+release 1.0 cell keeps its place and orientation, the macros, pins and
+outline stay, and the spares drive nothing that any output reads. The
+updated kit is the kit from release 1.0 on, so no spare is a banned cell.
+
+Groups
+~~~~~~
+
+A group holds the cells below (names without the ``sky130_fd_sc_hd__``
+prefix, as listed in ``eco/spares/mix.txt``). Every cell is of a drive that
+a fix can use as it stands, without resizing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``inv_2``, ``inv_4``
+     - 1 each
+     - inversions, and the small and medium driver for a new net
+   * - ``buf_4``
+     - 1
+     - a buffer for a longer patch net, or a few tens of ps of hold
+   * - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``
+     - 1 each
+     - two-input gating and decode
+   * - ``xor2_2``
+     - 1
+     - parity, compare and count logic
+   * - ``mux2_2``
+     - 1
+     - a select or a hold-the-value path in front of a register
+   * - ``a21oi_2``, ``o21ai_2``, ``a22oi_2``
+     - 1 each
+     - and-or and or-and terms, which cover most next-state equations of
+       one or two bits
+   * - ``clkdlybuf4s50_2``
+     - 1
+     - hold pad, 0.328 ns at ff, enough for a hold miss of 0.12 to 0.22 ns
+   * - ``diode_2``
+     - 2
+     - antenna repair of a patch net, which a metal-only change cannot do
+       with a new diode
+   * - ``sdfrtp_1``
+     - 2
+     - a register with reset, which joins the scan chain of its clock
+       domain by metal
+
+Each group also has two ``conb_1`` tie cells: ``spare_g<NNN>_tie`` for the
+logic cells and diodes, and ``spare_g<NNN>_flop_tie`` for the flop pair. The
+tie cells are padded by one site on each side, as in the flow, because
+``conb_1`` beside some cells breaks npc.2. Every spare input is tied low
+except the flops' ``RESET_B``, which is tied high so that the reset is held
+inactive, and the flops' ``CLK``. Outputs are left unconnected. Spares are
+named ``spare_g<NNN>_<cell>_<k>``, with the group number from 000 and k
+counting the cells of one master in a group, and are dont_touch.
+
+The 17 spares of a group take 180.2 um2, and with the two tie cells
+187.7 um2.
+
+Placement
+~~~~~~~~~
+
+Every logic cell must lie within 150 um of a group's logic cells, measured
+from the cell's centre to the centre of the bounding box of the group's
+cells other than its flops. The plan (``scripts/spare_plan.py``) works to a
+reach of 135 um and leaves 15 um for the spread of a group's cells and the
+legaliser's moves:
+
+* The band between the macro rows (2,944 x 878 um) gets staggered rows of
+  groups. With rows ``p_y`` apart and groups ``p_x`` apart in a row, a point
+  between two rows lies at most ``(p_x^2 / 4 + p_y^2) / (2 p_y)`` from a
+  group, which must not exceed 135 um. The row count that needs the fewest
+  groups is four rows 219.5 um apart, of 14 and 15 groups 210 um apart,
+  which gives 58 groups.
+* Each edge channel gets a row of groups along its centre line, 12 in
+  each.
+* Each channel between or beside the macros of a row gets one group at its
+  centre, 6 in each row.
+* The densest 100 um window of the matcher, of each verify lane and of the
+  solver gets a group of its own, 4 in all, because most fixes fall there.
+* Cells that all these leave beyond 135 um get a group at the centre of
+  the uncovered cells around them. On the release 1.0 layout these are 22
+  groups in the pockets beside the keypoint and reference-map macros, which
+  stand 30 to 50 um farther from the band than the line buffers, and at the
+  ends of the channels.
+
+That gives 120 groups on release 1.0, with 2,040 spares and 240 tie cells
+(22,522 um2, 0.39 point of utilisation at the fixed die). The plan reads
+the layout itself, so the count follows the layout it is run on.
+
+The groups' logic cells are placed as a block of four rows at the planned
+point, and the legaliser moves them into free sites with every release 1.0
+cell locked, macros firm and pins locked. It fails if a locked cell moves.
+
+Spare flops and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop hangs on a leaf net of the core clock (``clk``) that the clock
+reaches through buffers alone, so that a fix that uses it gets the free-running
+clock and touches no clock wire. Most of the core's flops sit behind clock
+gates, and only 170 leaf nets are free-running. Their nearest sink lies a
+median 470 um and up to 1.5 mm from a group, and none reaches the edge
+channels, which hold only the SRAMs' port-0 buffers. Stubs that long on the
+tree broke hold by 0.15 ns on one leaf and added about 100 mm of clock wire.
+The flop pair of each group is therefore placed beside a sink of the
+free-running leaf nearest to the group's planned point, one pair to a leaf,
+with the groups farthest from a leaf choosing first, and its flops' clock
+pins join that leaf. A pair belongs to its group by name, and its own tie
+cell stands beside it.
+
+The tree as signed off then carries 240 more sinks. The spare flops are in
+no scan chain until a fix uses them.
+
+Spare checks
+~~~~~~~~~~~~
+
+``scripts/spare_check.py`` reads the spare layout's DEF and the kit's LEF.
+Each check fails on a DEF that it cannot parse and on a layout with no
+spare group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - ``count``
+     - a group differs from the mix, lacks either tie cell, or holds a
+       banned cell
+   * - ``distance``
+     - a logic cell lies more than 150 um from every group
+   * - ``ties``
+     - a spare input is not on the right tie net of its group, or a spare
+       output drives anything
+   * - ``flops``
+     - a spare flop is in a scan chain, or its clock is not a free-running
+       leaf net of ``clk``
+   * - ``changes``
+     - a release 1.0 instance is removed, moved, turned or resized, or an
+       instance other than a spare or its tie cell is added
+   * - ``list``
+     - writes the spare list (instance, cell, location, group)
+
+The project's scan check counts every flop master, not only the scan ones:
+every flop must be a scan flop in a chain, except a spare flop that drives
+nothing. The base of release 1.1 (component names, cells, places and
+orientations, and a digest of the GDS shapes on every layer except met1 to
+met4 and their vias) is recorded in ``eco/spares/release_1_1.json`` by
+``scripts/fingerprint.py``. A rebuilt release 1.1 is compared with it before
+a metal-only change starts from it.
