@@ -308,7 +308,12 @@ def compare_structure(netlist, traced, listed):
     on_chain = set()
     for flops, _ in traced.values():
         on_chain.update(flops)
-    scan_flops = [name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)]
+    # a spare flop of release 1.1 joins a chain only once a fix uses it
+    def unused_spare(name):
+        net = netlist.net(name, "Q")
+        return name.startswith("spare_") and (net is None or not netlist.loads.get(net))
+    scan_flops = [name for name, (master, _) in netlist.cells.items()
+                  if SCAN_FLOP.match(master) and not unused_spare(name)]
     loose = sorted(set(scan_flops) - on_chain)
     if loose:
         problems.append(f"{len(loose)} scan flops are on no chain, such as {', '.join(loose[:3])}")
