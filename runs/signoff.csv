@@ -27,3 +27,17 @@ genoa_lre_eco,setup_slack_ns,0.539302
 genoa_lre_eco,synth_cells,23258
 genoa_lre_eco,timed_endpoints,34180
 genoa_lre_eco,wire_length_um,2.15222e+06
+genoa_lre_spares,bench_post_match_cycles,8762
+genoa_lre_spares,cell_area_um2,464091
+genoa_lre_spares,core_area_um2,5.75752e+06
+genoa_lre_spares,die_area_um2,5.86161e+06
+genoa_lre_spares,excepted_endpoints,3487
+genoa_lre_spares,exceptions,21
+genoa_lre_spares,hold_slack_ns,0.097246
+genoa_lre_spares,max_delays_ns,12.5
+genoa_lre_spares,period_ns,12.5
+genoa_lre_spares,power_mw,116.337
+genoa_lre_spares,setup_slack_ns,0.539403
+genoa_lre_spares,synth_cells,23258
+genoa_lre_spares,timed_endpoints,34180
+genoa_lre_spares,wire_length_um,2.16739e+06
