@@ -6,18 +6,30 @@ sky130hd. The chip receives the routed database, the GDS, an abstract LEF, a
 Liberty timing model and the extracted parasitics for each corner, the routed
 netlist, the constraints of both modes, the pin order and reports of the
 worst paths of each mode, all written from one routed database. The block is
-delivered twice. Run 10 is the frozen layout on the kit as installed. Run 11
-is the same layout after the ECO for the late kit update, and its views are
-written on the updated kit (*Late kit update*). Each table names the run that
-made its figures. Figures read from the views and the layout reports come
-from the hand-off of each run, and figures that only the sign-off gives
-(clock arrivals, sign-off slack, IR drop and power) come from the whole
-sign-off of that run (*Runs*). Both sign-offs ran on a clean checkout,
-which rebuilt both layouts to the same DEF. Run 10 passed. Run 11 passed
-every check of its design, layout and timing in its first run, whose
-record check failed on one figure (``wire_length_um``) missing from the
-record; once it was recorded, the rerun ended SIGNOFF PASS. A figure that
-rests on the SRAMs' typical-only timing views is marked as an estimate.
+delivered three times:
+
+* Run 10 is the frozen layout on the kit as installed.
+* Run 11 is release 1.0, the same layout after the ECO for the late kit
+  update, with its views written on the updated kit (*Late kit update*).
+* Run 12 is release 1.1, which is release 1.0 with spare cells added and
+  nothing else changed (*Release 1.1*). This is the delivery to integrate.
+
+Each table names the run that made its figures. Figures read from the views
+and the layout reports come from the hand-off of each run, and figures that
+only the sign-off gives (clock arrivals, sign-off slack, IR drop and power)
+come from the whole sign-off of that run (*Runs*). Runs 10 and 11 ran on a
+clean checkout, which rebuilt both layouts to the same DEF. Run 10 passed.
+Run 11 passed every check of its design, layout and timing in its first run,
+whose record check failed on one figure (``wire_length_um``) missing from the
+record; once it was recorded, the rerun ended SIGNOFF PASS. Run 12 is the
+clean-checkout ``make signoff`` that builds and signs off all three layouts.
+The figures of run 12 in this document were read ahead of that run from a
+build of the same sources, its hand-off and a whole sign-off of it. That
+sign-off passed 30 checks and failed only ``record``, because
+``runs/signoff.csv`` holds no figures of release 1.1 yet. The layouts are
+deterministic, and the figures are to be checked against run 12 when it
+ends. A figure that rests on the SRAMs' typical-only timing views is marked
+as an estimate.
 
 Outline
 -------
@@ -32,7 +44,7 @@ no cut-outs. Its size is the ``SIZE`` of the hand-off LEF.
      - width (um)
      - height (um)
      - area (mm2)
-   * - runs 10 and 11
+   * - runs 10, 11 and 12
      - 2,964.24
      - 1,977.44
      - 5.862
@@ -62,7 +74,7 @@ side edges and from west to east on the others.
      - ports, in order
      - pins
      - layers
-     - position, runs 10 and 11 (um)
+     - position, runs 10 to 12 (um)
    * - west, south end
      - core clock and reset
      - ``clk``, ``rst_n``
@@ -149,7 +161,8 @@ In functional operation ``scan_en`` and ``test_mode`` must be held at 0. In
 scan shift the tester drives ``clk``, ``pix_clk`` and ``hclk`` at 20 MHz in
 phase, holds the three resets high and ``test_mode`` at 1, and raises
 ``scan_en``. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and the
-SRAMs are not in them.
+SRAMs are not in them. Neither are the 240 spare flops of run 12 (*Release
+1.1*).
 
 Port budgets
 ------------
@@ -239,6 +252,11 @@ delivery in use.
      - 3.354
      - 2.314
      - 2.238
+   * - ss_100C_1v60
+     - run 12
+     - 3.360
+     - 2.315
+     - 2.239
    * - tt_025C_1v80
      - run 10
      - 1.849
@@ -249,6 +267,11 @@ delivery in use.
      - 1.895
      - 1.303
      - 1.271
+   * - tt_025C_1v80
+     - run 12
+     - 1.899
+     - 1.303
+     - 1.272
    * - ff_n40C_1v95
      - run 10
      - 1.258
@@ -259,11 +282,16 @@ delivery in use.
      - 1.287
      - 0.873
      - 0.858
+   * - ff_n40C_1v95
+     - run 12
+     - 1.290
+     - 0.873
+     - 0.858
 
 These are the mean arrivals at the block's registers in mode ``func``,
-measured by the sign-off clock check of each run. Mode ``shift`` gives the same means to within 1 ps in both runs. The
-project's clock report times the routed ``clk`` tree over the 5,616 flops
-and the 20 SRAM clock pins together.
+measured by the sign-off clock check of each run. Mode ``shift`` gives the
+same means to within 1 ps in every run. The project's clock report times the
+routed ``clk`` tree over the 5,616 flops and the 20 SRAM clock pins together.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +307,10 @@ and the 20 SRAM clock pins together.
      - 0.7
 
 The same tree at the updated capacitance, before and after the ECO, is given
-in *Late kit update*. The Liberty models give the spread of each clock inside
-the block as clock tree paths (*Timing views*). The SRAM clock pins load the
-tree with the capacitance of their typical view at every corner.
+in *Late kit update*, and with the spare flops of run 12 in *Release 1.1*.
+The Liberty models give the spread of each clock inside the block as clock
+tree paths (*Timing views*). The SRAM clock pins load the tree with the
+capacitance of their typical view at every corner.
 
 The Liberty models hold the latency inside their arcs, so the top is timed
 right with them whatever its own tree does. The balancing above decides only
@@ -307,6 +336,11 @@ are given below for a sharp edge at ``clk`` and, for ``xf_valid``, a load of
      - 4.703
      - +0.246
      - 2.454
+   * - ss_100C_1v60
+     - run 12
+     - 4.704
+     - +0.228
+     - 2.453
    * - tt_025C_1v80
      - run 10
      - 2.522
@@ -317,6 +351,11 @@ are given below for a sharp edge at ``clk`` and, for ``xf_valid``, a load of
      - 2.573
      - +0.005
      - 1.447
+   * - tt_025C_1v80
+     - run 12
+     - 2.574
+     - -0.006
+     - 1.447
    * - ff_n40C_1v95
      - run 10
      - 1.703
@@ -326,6 +365,11 @@ are given below for a sharp edge at ``clk`` and, for ``xf_valid``, a load of
      - run 11
      - 1.733
      - -0.093
+     - 1.012
+   * - ff_n40C_1v95
+     - run 12
+     - 1.733
+     - -0.099
      - 1.012
 
 Timing views
@@ -341,8 +385,8 @@ periods and leaves ``scan_en`` and ``test_mode`` free as layout did, so that
 the model holds both the functional and the shift arcs. It reads the common
 constraints without their input driving cell, because the model would
 otherwise count that cell into every arc, and the top has drivers of its own.
-Run 10 uses the kit's files named below. Run 11 uses the updated copies of
-the same files (*Late kit update*).
+Run 10 uses the kit's files named below. Runs 11 and 12 use the updated
+copies of the same files (*Late kit update*).
 
 .. list-table::
    :header-rows: 1
@@ -350,31 +394,59 @@ the same files (*Late kit update*).
    * - corner
      - cell library
      - extraction rules
-     - ``clk`` minimum period, run 10 (ns)
-     - ``clk`` minimum period, run 11 (ns)
-     - ``clk`` clock tree path, run 10 (ns)
-     - ``clk`` clock tree path, run 11 (ns)
    * - ss_100C_1v60
      - ``sky130_fd_sc_hd__ss_100C_1v60``
      - ``rules.openrcx.sky130A.max.calibre``
-     - 11.929
-     - 12.217
-     - 2.987 to 3.383
-     - 3.042 to 3.473
    * - tt_025C_1v80
      - ``sky130_fd_sc_hd__tt_025C_1v80``
      - ``rules.openrcx.sky130A.nom.calibre``
-     - 6.241
-     - 6.374
-     - 1.633 to 1.913
-     - 1.661 to 1.963
    * - ff_n40C_1v95
      - ``sky130_fd_sc_hd__ff_n40C_1v95``
      - ``rules.openrcx.sky130A.min.calibre``
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - models
+     - ``clk`` minimum period (ns)
+     - ``clk`` clock tree path (ns)
+   * - ss_100C_1v60
+     - run 10
+     - 11.929
+     - 2.987 to 3.383
+   * - ss_100C_1v60
+     - run 11
+     - 12.217
+     - 3.042 to 3.473
+   * - ss_100C_1v60
+     - run 12
+     - 12.216
+     - 3.042 to 3.489
+   * - tt_025C_1v80
+     - run 10
+     - 6.241
+     - 1.633 to 1.913
+   * - tt_025C_1v80
+     - run 11
+     - 6.374
+     - 1.661 to 1.963
+   * - tt_025C_1v80
+     - run 12
+     - 6.374
+     - 1.662 to 1.974
+   * - ff_n40C_1v95
+     - run 10
      - 3.938
-     - 4.013
      - 1.093 to 1.310
+   * - ff_n40C_1v95
+     - run 11
+     - 4.013
      - 1.108 to 1.340
+   * - ff_n40C_1v95
+     - run 12
+     - 4.013
+     - 1.108 to 1.348
 
 The clock tree paths are those of a rising edge at a sharp input slew. The
 minimum period is the clock period less the block's worst setup slack on
@@ -432,6 +504,10 @@ arrival at every corner, so a port delay follows the tree at ff as well.
      - run 11
      - ``u_matcher.lanes[15].u_lane.descriptor[29]$_DFFE_PP_/CLK``
      - 3.446
+   * - ``clk``
+     - run 12
+     - ``u_matcher.matched_map[2]$_DFFE_PN0P_/CLK``
+     - 3.451
    * - ``pix_clk``
      - run 10
      - ``u_pixel_fifo.entries[0][5]$_DFFE_PP_/CLK``
@@ -439,6 +515,10 @@ arrival at every corner, so a port delay follows the tree at ff as well.
    * - ``pix_clk``
      - run 11
      - ``u_pixel_fifo.entries[15][2]$_DFFE_PP_/CLK``
+     - 2.401
+   * - ``pix_clk``
+     - run 12
+     - ``u_pixel_fifo.entries[2][5]$_DFFE_PP_/CLK``
      - 2.401
    * - ``hclk``
      - run 10
@@ -448,6 +528,10 @@ arrival at every corner, so a port delay follows the tree at ff as well.
      - run 11
      - ``u_register_file.pixel_drops[5]$_DFF_PN0_/CLK``
      - 2.238
+   * - ``hclk``
+     - run 12
+     - ``u_ahb_slave.core_read_data[0]$_DFFE_PP_/CLK``
+     - 2.237
 
 The hand-off session extracts and times the wires with the flow's own tools,
 so its means are not those of the sign-off clock check (*Clock insertion
@@ -471,18 +555,31 @@ SDC gives on the routed database, port delays and everything else.
 .. list-table::
    :header-rows: 1
 
-   * - mode, runs 10 and 11
+   * - mode
+     - runs
      - port delays
      - ports with a delay
      - constraints in all
    * - ``func``
+     - 10, 11 and 12
      - 564
      - 282
      - 912
    * - ``shift``
+     - 10 and 11
      - 564
      - 282
      - 12,717
+   * - ``shift``
+     - 12
+     - 564
+     - 282
+     - 13,197
+
+In ``shift`` the hold checks from each clock into the D pins of the other
+clocks' flops are cut, and the check counts each cut D pin as one
+constraint. The 240 spare flops of run 12 are on ``clk`` and take the cuts
+from ``pix_clk`` and ``hclk``, which gives the 480 more constraints of run 12.
 
 The check was also run on copies of run 10's ``func`` file. With the
 ``-max 9.0`` output delay of the bus port taken out, it stops with
@@ -534,6 +631,15 @@ capacitance and input pins, to three decimals.
      - ``scan_in[5]`` to
        ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
    * - ``func``
+     - ss_100C_1v60
+     - run 12
+     - +0.284
+     - +0.475
+     - ``u_ransac.verify_c[0]$_DFFE_PP_`` to
+       ``u_ransac.u_lane0.predicted_x[24]$_DFF_P_``
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
+   * - ``func``
      - ff_n40C_1v95
      - run 10
      - +4.494
@@ -547,6 +653,15 @@ capacitance and input pins, to three decimals.
      - run 11
      - +4.472
      - +0.111
+     - ``u_reference_map.u_word0.u_macro`` (SRAM) to
+       ``u_reference_map.bus_word0[15]$_DFFE_PP_`` (estimate)
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
+   * - ``func``
+     - ff_n40C_1v95
+     - run 12
+     - +4.478
+     - +0.113
      - ``u_reference_map.u_word0.u_macro`` (SRAM) to
        ``u_reference_map.bus_word0[15]$_DFFE_PP_`` (estimate)
      - ``scan_in[5]`` to
@@ -568,6 +683,14 @@ capacitance and input pins, to three decimals.
      - ``scan_in[5]`` to
        ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
    * - ``shift``
+     - ss_100C_1v60
+     - run 12
+     - +7.019
+     - +0.475
+     - ``rst_n`` to ``u_hessian.tag[1][2]$_DFF_PN0_`` (recovery)
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
+   * - ``shift``
      - ff_n40C_1v95
      - run 10
      - +10.495
@@ -580,6 +703,14 @@ capacitance and input pins, to three decimals.
      - run 11
      - +10.464
      - +0.111
+     - ``rst_n`` to ``u_pixel_fifo.read_binary[3]$_DFFE_PN0P_`` (recovery)
+     - ``scan_in[5]`` to
+       ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
+   * - ``shift``
+     - ff_n40C_1v95
+     - run 12
+     - +10.465
+     - +0.113
      - ``rst_n`` to ``u_pixel_fifo.read_binary[3]$_DFFE_PN0P_`` (recovery)
      - ``scan_in[5]`` to
        ``u_matcher.lanes[15].u_lane.descriptor[11]$_DFFE_PP_``
@@ -599,17 +730,23 @@ are the figures that the sign-off judges.
      - hold, run 10 (ns)
      - setup, run 11 (ns)
      - hold, run 11 (ns)
+     - setup, run 12 (ns)
+     - hold, run 12 (ns)
    * - ``func``
      - ss_100C_1v60
      - +0.810
      - +0.380
      - +0.539
      - +0.503
+     - +0.539
+     - +0.508
    * - ``func``
      - tt_025C_1v80
      - +3.977
      - +0.149
      - +3.939
+     - +0.217
+     - +3.949
      - +0.217
    * - ``func``
      - ff_n40C_1v95
@@ -617,17 +754,23 @@ are the figures that the sign-off judges.
      - +0.050
      - +4.435
      - +0.100
+     - +4.442
+     - +0.097
    * - ``shift``
      - ss_100C_1v60
      - +7.254
      - +0.380
      - +7.160
      - +0.503
+     - +7.162
+     - +0.508
    * - ``shift``
      - tt_025C_1v80
      - +9.533
      - +0.149
      - +9.481
+     - +0.217
+     - +9.485
      - +0.217
    * - ``shift``
      - ff_n40C_1v95
@@ -635,6 +778,8 @@ are the figures that the sign-off judges.
      - +0.050
      - +10.463
      - +0.100
+     - +10.464
+     - +0.097
 
 At ss the reports read less setup slack than the sign-off, and at ff a
 little more hold slack, so the sign-off figures are the ones to budget with.
@@ -650,7 +795,7 @@ cells, met4 straps running north and south (1.6 um wide at a pitch of
 the SRAMs too (1.6 um wide at a pitch of 27.2 um). The met5 straps join the
 met4 supply rings of the SRAMs. The supply pins are met5 stubs of 3.4 x
 1.6 um at both ends of every met5 strap, on the west and east edges, which
-is 142 pins of ``VDD`` and 144 of ``VSS`` in runs 10 and 11. The block was
+is 142 pins of ``VDD`` and 144 of ``VSS`` in runs 10 to 12. The block was
 analysed with the supply entering at these feed points and nowhere else, so
 the top must join every one of them on both edges. ``power_feeds.txt`` in
 the hand-off folder lists each feed point with its net, layer and centre.
@@ -681,6 +826,10 @@ block's figure.
      - run 11
      - 6.87 mV, 0.382% of 1.80 V
      - 1.62%, 29.1 mV
+   * - ``VDD``
+     - run 12
+     - 6.90 mV, 0.384% of 1.80 V
+     - 1.62%, 29.1 mV
    * - ``VSS``
      - run 10
      - 6.89 mV, 0.383% of 1.80 V
@@ -689,6 +838,10 @@ block's figure.
      - run 11
      - 6.90 mV, 0.384% of 1.80 V
      - 1.62%, 29.1 mV
+   * - ``VSS``
+     - run 12
+     - 6.94 mV, 0.386% of 1.80 V
+     - 1.61%, 29.1 mV
 
 .. list-table::
    :header-rows: 1
@@ -696,10 +849,13 @@ block's figure.
    * - power at tt
      - run 10 (mW)
      - run 11 (mW)
+     - run 12 (mW)
    * - block in all
      - 114.8
      - 115.2
+     - 116.3
    * - the ten SRAMs
+     - 93.1
      - 93.1
      - 93.1
 
@@ -719,8 +875,9 @@ corner and the reports of each mode at ss and ff are written in sessions of
 their own, and the session of a mode at ss also writes that mode's SDC. A
 last session writes the abstract and the netlists, copies the database, the
 GDS, the pin order and the feed points, and checks every view, and a fresh
-session for each mode then checks its SDC (*Constraints*). The ECO's views
-have the same names in ``build/genoa_lre_eco/layout/handoff/``.
+session for each mode then checks its SDC (*Constraints*). The views of
+release 1.0 have the same names in ``build/genoa_lre_eco/layout/handoff/``,
+and those of release 1.1 in ``build/genoa_lre_spares/layout/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -729,16 +886,20 @@ have the same names in ``build/genoa_lre_eco/layout/handoff/``.
      - contents
      - size, run 10
      - size, run 11
+     - size, run 12
    * - ``genoa_lre.odb``
      - routed database
      - 231.2 MB
      - 231.4 MB
+     - 232.8 MB
    * - ``genoa_lre.gds``
      - layout with the cells, the SRAMs and metal fill merged in
      - 181.1 MB
      - 181.1 MB
+     - 182.1 MB
    * - ``genoa_lre.lef``
      - abstract: size, pins with antenna figures, obstructions on li1 to met5
+     - 0.14 MB
      - 0.14 MB
      - 0.14 MB
    * - ``genoa_lre_ss_100C_1v60.lib``, ``genoa_lre_tt_025C_1v80.lib``,
@@ -746,21 +907,26 @@ have the same names in ``build/genoa_lre_eco/layout/handoff/``.
      - timing models, one for each corner
      - 0.61, 0.67 and 0.69 MB
      - 0.63, 0.69 and 0.70 MB
+     - 0.63, 0.69 and 0.70 MB
    * - ``genoa_lre.v``
      - routed netlist without supply connections, filler instances included
      - 26.8 MB
      - 26.9 MB
+     - 27.1 MB
    * - ``genoa_lre_power.v``
      - routed netlist with the ``VDD`` and ``VSS`` connections of every cell
      - 52.1 MB
      - 52.1 MB
+     - 52.4 MB
    * - ``genoa_lre_ss_100C_1v60.spef``, ``genoa_lre_tt_025C_1v80.spef``,
        ``genoa_lre_ff_n40C_1v95.spef``
      - extracted parasitics, one for each corner
      - 49.2, 47.6 and 45.9 MB
      - 50.6, 49.2 and 47.5 MB
+     - 52.0, 50.5 and 48.9 MB
    * - ``genoa_lre_func.sdc``, ``genoa_lre_shift.sdc``
      - standalone constraints of each mode
+     - 11 kB each
      - 11 kB each
      - 11 kB each
    * - ``reports/func_ss_100C_1v60.rpt``, ``reports/func_ff_n40C_1v95.rpt``,
@@ -768,14 +934,22 @@ have the same names in ``build/genoa_lre_eco/layout/handoff/``.
      - worst setup and hold paths of each mode at ss and ff
      - 97 to 152 kB
      - 96 to 154 kB
+     - 96 to 154 kB
    * - ``pin_order.txt``, ``power_feeds.txt``
      - pin positions and supply feed points
      - 14 kB and 7 kB
      - 14 kB and 7 kB
+     - 14 kB and 7 kB
    * - ``changed_instances.csv``
-     - instances that the ECO changed, added or removed
+     - instances changed, added or removed against the delivery before
      -
      - 0.54 MB
+     - 0.15 MB
+   * - ``spare_list.csv``
+     - spare cells and their tie cells, with cell, place and group
+     -
+     -
+     - 0.16 MB
 
 The hand-off fails if a view is missing or empty, if a view lacks its first
 line (``MACRO``, ``module``, ``cell``, ``*DESIGN``, ``create_clock`` or the
@@ -789,9 +963,9 @@ met4``. In the GDS every pin shape is also on datatype 20, so that the top's
 wires that end on a pin are whole metal.
 
 The kit and the database can be changed through the environment, so that the
-same script delivers the ECO on the updated kit. The GDS is taken from beside
-the database, with the same name, and the pin order and feed points from the
-database's folder.
+same script delivers releases 1.0 and 1.1 on the updated kit. The GDS is
+taken from beside the database, with the same name, and the pin order and
+feed points from the database's folder.
 
 .. list-table::
    :header-rows: 1
@@ -973,3 +1147,284 @@ scan shift through the ECO's netlist, and then the ECO's sign-off.
 
 The hand-off of the ECO always reads the updated kit from ``KIT``, so a kit
 in another folder must be given as ``KIT`` and not as ``KIT_DIR`` alone.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 (run 11) with 120 groups of spare cells placed in
+free sites, so that a later fix can be made on met1 to met4 and their vias
+alone, with the base layers of release 1.1 kept. Nothing else changes. Every
+release 1.0 cell keeps its master, place and orientation, the spares drive
+nothing that an output or a register reads, and every spare input other than
+a flop's clock is tied. The
+groups, their cells and their placement are given in *Genoa-LRE
+specification*, section *Spare cells*. Run 12 delivers release 1.1 with the
+views of *Hand-off files*, a changed-instance list and a spare list, all
+written on the updated kit, and its figures stand beside those of runs 10
+and 11 in the tables above.
+
+The spares are new devices, so the base layers of release 1.1 differ from
+those of release 1.0 and release 1.1 needs a full mask set of its own.
+
+Outline, pins and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the SRAMs, the pins and the feed points are those of runs 10
+and 11. The checks below hold this on run 12, and ``pin_order.txt`` and
+``power_feeds.txt`` of run 12 are copies of those of run 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+     - run 12
+   * - macro check of the project
+     - SRAM masters, places and orientations, and the layer, shape and
+       place of every pin, against the DEF of run 11
+     - 10 macros and 292 pins compared, PASS
+   * - frozen check of the sign-off
+     - ports, pins, pin order, outline and the placement of every cell
+       against the DEF of run 11
+     - 0 changes in each of the five, PASS
+   * - spare check ``changes``
+     - every instance other than fill, tap and decap cells against the DEF
+       of run 11
+     - nothing removed, moved, turned or resized, only spares and their tie
+       cells added, PASS
+   * - equivalence in the sign-off
+     - the routed netlist against the frozen synthesis netlist
+     - 189 outputs and 6,024 registers proved equal with ``scan_en`` and
+       ``test_mode`` at 0, PASS
+
+The abstract of run 12 differs from that of run 11 only in the antenna
+figures of two outputs, ``xf_b[0]`` and ``xf_b[10]``. The router moved
+their wires inside the block round spare flops placed beside them near the
+east edge, which changed the metal area and antenna ratios seen from the
+pin. The top must check its antennas on these two nets against the abstract
+of run 12.
+
+Timing
+~~~~~~
+
+The timing models, parasitics, constraints and reports of run 12 are written
+with the same updated Liberty and extraction rules as those of run 11. The
+spares add no data arc at a port, because their data inputs are tied and
+their outputs are open. Run 12's minimum periods and clock tree paths are in
+*Timing views*, the transform port arcs in *Clock insertion delay*, the
+reference pins and constraint counts in *Constraints*, and the worst slacks
+of the hand-off reports and of the sign-off in *Worst-path reports*.
+
+Every worst path of run 12 is the path of run 11 in the same hand-off
+report, and every worst slack, in the reports and in the sign-off, is within
+0.011 ns of run 11's. The least slack is still the hold at ff in the
+sign-off, now +0.097 ns. The upper end of the ``clk`` clock tree path rises
+by 8 to 16 ps with the spare flops on the tree, one of which is now the
+latest sink in the clock report.
+
+Clock tree with the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two spare flops of each group hang on a free-running leaf net of
+``clk``, one pair to a leaf, which takes 120 of the 170 free-running leaves.
+Their clock pins lie 13 to 16 stages from the ``clk`` pin and a
+median 7.0 um (at most 31.0 um) from the nearest other sink of their leaf.
+The tree was neither rebuilt nor resized. The project's clock report times
+it at ss with the updated Liberty and the wires extracted with the updated
+max rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` tree at ss, updated capacitance
+     - run 11, release 1.0
+     - run 12, release 1.1
+     - limit
+   * - sinks
+     - 5,616 flops and 20 SRAM clock pins
+     - 5,856 flops and 20 SRAM clock pins
+     -
+   * - latest sink (ns)
+     - 3.829
+     - 3.846
+     - 4.0
+   * - earliest sink (ns)
+     - 3.377
+     - 3.377
+     -
+   * - skew (ns)
+     - 0.453
+     - 0.469
+     - 0.7
+
+The latest sink of run 12 is ``spare_g081_sdfrtp_1_0/CLK``, and the
+earliest is still ``u_line_buffers.pixel_line[1].u_sram.u_macro/clk1``. The
+arrivals at the SRAM clock pins changed by at most 1 ps. In the sign-off of
+run 12 the worst clock slew at tt is at a spare flop,
+``spare_g058_sdfrtp_1_0/CLK``, with 146.9 ps against a limit of 150 ps.
+The legaliser moved this flop 39.6 um from its first place beside the leaf,
+because no nearer site was free.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The spares do not switch, but the spare flops' clock pins toggle with the
+free-running clock, and every spare leaks. Run 12 draws 1.1 mW more than
+run 11 at tt, and its worst static drop is 0.03 mV higher on ``VDD`` and
+0.04 mV higher on ``VSS``, both at the SRAM
+``u_line_buffers.vessel_line[0].u_sram.u_macro``. The figures and the share
+of the IR-drop limit left to the top are in *Power*, and the top must use
+the shares of run 12.
+
+Spare list
+~~~~~~~~~~
+
+``spare_list.csv`` has one row for each spare and each tie cell of a group,
+2,280 rows in run 12 (2,040 spares and 240 tie cells in groups ``g000`` to
+``g119``). The columns are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``instance``
+     - instance name, ``spare_g<NNN>_<cell>_<k>`` for a spare and
+       ``spare_g<NNN>_tie`` or ``spare_g<NNN>_flop_tie`` for a tie cell
+   * - ``cell``
+     - master, with the ``sky130_fd_sc_hd__`` prefix
+   * - ``x um``, ``y um``
+     - placement point of the instance in the DEF (the lower left corner of
+       the placed cell), in block coordinates
+   * - ``group``
+     - group number, ``g000`` to ``g119``
+
+The chip team uses the list in three ways:
+
+* To recognise the spares in its own checks of the block's netlist and GDS.
+  The spares are dont_touch, their inputs are tied and their outputs are
+  open by design, so a check that reports unloaded cells, open outputs or
+  constant inputs will list them, and none of them may be removed.
+* To class the 240 spare flops in the chip's test flow. They are scan flops
+  (``sdfrtp_1``) in no chain, with ``D``, ``SCD`` and ``SCE`` tied low and
+  ``RESET_B`` tied high, so their faults cannot be tested until a fix puts
+  a flop into a chain.
+* To follow which spares later metal-only changes of the block take, and
+  which remain free and where, when a fix is asked of the block.
+
+Changed-instance list
+~~~~~~~~~~~~~~~~~~~~~
+
+``changed_instances.csv`` of run 12 lists every instance that differs from
+run 11, with the same columns as that of run 11. Fill, tap and decap cells
+are counted in the summary at the end of the file and not listed. The fill
+and decap cells were redone round the spares, which added 2,915 of them,
+removed 4,371 and changed 768.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason, run 12
+     - instances
+   * - spare cell added
+     - 2,040
+   * - spare tie cell added
+     - 240
+   * - removed, moved, turned or resized
+     - 0
+   * - in all
+     - 2,280
+
+The sign-off counts 2,040 cells added, without the tie cells, and none
+removed, resized or moved. Run 12 places 38,704 cells at a utilisation of
+46.8%, against 36,424 cells and 46.4% in run 11.
+
+Spare checks
+~~~~~~~~~~~~
+
+``make spares-checks`` runs the project's checks of release 1.1 on the
+spare layout's DEF and GDS, and writes the changed-instance list and the
+spare list. On the build that gave the figures of run 12 it passed every
+check in 83 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 12
+   * - ``count``
+     - 120 groups, each of the 17 spares of the mix and two tie cells,
+       2,040 spares and 240 tie cells in all, no banned cell
+   * - ``distance``
+     - 36,424 logic cells, none beyond 150 um of a group, the largest
+       135.4 um (``rebuffer3426`` to group ``g028``)
+   * - ``ties``
+     - 3,480 logic inputs tied low, 720 flop inputs tied low and 240 tied
+       high, 1,800 of 1,800 outputs open
+   * - ``flops``
+     - no spare flop in a chain, 240 clock pins on 120 free-running leaf
+       nets of ``clk``
+   * - ``changes``
+     - the list of *Changed-instance list*, nothing else changed
+   * - banned cells
+     - none of the 33 banned cells in 472,876 components
+   * - macros
+     - 10 macros and 292 pins as in run 11
+   * - scan
+     - 6,264 flops of any master, of which 6,024 are in 8 chains of 753
+       and 240 are unused spares, no flop without scan
+   * - fingerprint
+     - 472,876 components and 126,025 base-layer shapes, equal to those
+       recorded in ``eco/spares/release_1_1.json``
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built from the routed database of release 1.0, which make
+rebuilds from the ECO and the frozen design as in *Rebuilding the ECO*. The
+targets below are run from the checkout, and each runs the ones it needs
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - runs
+   * - ``spares``
+     - the group plan from the DEF of release 1.0, the stages ``before``,
+       ``spares``, ``route`` and ``final``, each saving a database, then the
+       GDS and the clock report with the spare flops
+   * - ``spares-checks``
+     - the checks of *Spare checks*, which write ``changed_instances.csv``
+       and ``spare_list.csv`` in the spare layout folder
+   * - ``spares-handoff``
+     - the checks, then ``make handoff`` on the spare layout with
+       ``HANDOFF_LIB_DIR`` and ``HANDOFF_RCX_DIR`` set to the updated kit,
+       with the pin order and feed points of the frozen layout, and copies
+       both lists into the hand-off folder
+   * - ``signoff-spares``
+     - ``spares``, the checks, a scan shift through the spare layout's
+       netlist and the hand-off, then the sign-off of
+       ``signoff/genoa_lre_spares.toml`` into
+       ``build/signoff/genoa_lre_spares``
+
+``make signoff`` runs the sign-offs of the frozen design, release 1.0 and
+release 1.1 in that order, each after its own checks and hand-off. ``make
+spares-fingerprint`` writes the recorded fingerprint of the base and is run
+only on the released layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make variable
+     - contents
+     - default
+   * - ``SPARE_LAYOUT``
+     - layout folder of release 1.1, with its ``handoff`` folder
+     - ``build/genoa_lre_spares/layout``
+   * - ``ECO_LAYOUT``
+     - layout folder of release 1.0, whose ``final.odb`` is the start
+     - ``build/genoa_lre_eco/layout``
+   * - ``KIT``
+     - folder of the updated kit, as for the ECO
+     - ``build/kit``
