@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco signoff-spares eco-checks eco-scan-shift eco-handoff spares-checks spares-fingerprint spares-scan-shift spares-handoff spare-check-test mutant-proof clean FORCE
+.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco signoff-spares eco-checks eco-scan-shift eco-handoff spares-checks spares-fingerprint spares-scan-shift spares-handoff spares-picture spare-check-test mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 # hand-off sessions share the run-time SRAM view copies
 .NOTPARALLEL: handoff
@@ -167,7 +167,7 @@ scan-shift: $(LAYOUT)/final.odb
 pictures: $(LAYOUT)/final.odb
 	LAYOUT_DIR=$(abspath $(LAYOUT)) STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
 	LAYOUT_DIR=$(abspath $(LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
-	cp $(LAYOUT)/pictures/final.png doc/layout.png
+
 
 # the RTL's function: lock, design description, testbench, coverage and mutants
 function:
@@ -271,6 +271,11 @@ spares-handoff: $(SPARE_GDS) spares-checks
 
 signoff-spares: spares spares-checks spares-scan-shift spares-handoff
 	signoff run signoff/$(TOP)_spares.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_spares
+
+# the released layout's picture in the README
+spares-picture: $(SPARE_LAYOUT)/final.odb
+	LAYOUT_DIR=$(abspath $(SPARE_LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
+	cp $(SPARE_LAYOUT)/pictures/final.png doc/layout.png
 
 spare-check-test: $(KIT)/kit.txt $(LAYOUT)/place.odb
 	$(PYTHON_EXE) tests/spares/run.py --def $(LAYOUT)/place.def --banned $(KIT)/banned.txt
