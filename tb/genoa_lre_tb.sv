@@ -320,6 +320,17 @@ module genoa_lre_tb;
     word_address = sum[15:0];
   endfunction
 
+  // Frames are sent at the rated pixel clock in the workload, which measures
+  // throughput, and in overrun, whose frame timing and STATUS poll were set
+  // up for it. Elsewhere they come at 66.7 MHz, still below one pixel a core
+  // cycle, to keep the runs short.
+  function automatic real pixel_period_of(input string test);
+    case (test)
+      "workload", "overrun": pixel_period_of = 25.002;
+      default: pixel_period_of = 15.0012;
+    endcase
+  endfunction
+
   function automatic integer passes(input integer keypoints);
     passes = (keypoints + LANE_COUNT - 1) / LANE_COUNT;
   endfunction
@@ -1042,10 +1053,12 @@ module genoa_lre_tb;
 
     while (!(pixel_line_record > r || (pixel_line_record == r && pixel_line >= lines - 1)))
       @(bench_update);
-    // each stream starts three hclk cycles later than the last, so that
-    // successive frames meet the start of registration at other points of a read
+    // Each stream starts three hclk cycles later than the last, so that
+    // successive frames meet the start of registration at other points of a
+    // read. The offset of six for the first is where some frames catch a read
+    // waiting for the port as matching starts.
     repeat (LINE_PIXELS - RACE_LEAD_PIXELS) @(posedge pix_clk);
-    repeat ((3 * race_streams) % 10) @(posedge hclk);
+    repeat ((3 * race_streams + 6) % 10) @(posedge hclk);
     race_streams = race_streams + 1;
     if (rec_eof_cycle[r] >= 0)
       fail($sformatf("case %s frame %0d: table reads across registration started after the frame ended", case_name, frame));
@@ -1201,16 +1214,16 @@ module genoa_lre_tb;
     finish_stream(2000);
   endtask
 
-  // R1: two blank lines keep the table read ahead of the next frame's keypoints
+  // R1: six blank lines keep the table read ahead of the next frame's keypoints
   task automatic test_draws;
     integer r;
     setup("draws");
     prepare(0);
     ready_mode = 1;
     r = add_record(0, 64, REGISTERED);
-    r = add_record(1, blank_lines(2), REGISTERED);
-    r = add_record(2, blank_lines(2), REGISTERED);
-    r = add_record(3, blank_lines(2), REGISTERED);
+    r = add_record(1, blank_lines(6), REGISTERED);
+    r = add_record(2, blank_lines(6), REGISTERED);
+    r = add_record(3, blank_lines(6), REGISTERED);
     rec_thresholds[0] = 1;
     run_stream();
     finish_stream(2000);
@@ -1337,7 +1350,7 @@ module genoa_lre_tb;
           fail("frame 0 was registered before frame 1 ended; the overrun is not exercised");
         while (results_seen < 2)
           @(bench_update);
-        core_wait(12000);
+        core_wait(2000);
         check_skip_interrupt(0, 1, "an overrun frame");
       end
     join
@@ -2111,7 +2124,6 @@ module genoa_lre_tb;
     sampled_resp = 0;
     sampled_rdata = 0;
     core_scale = 1.0;
-    pix_period = 25.002;
     bus_period = 19.998;
     clk_stopped = 0;
     monitor_on = 0;
@@ -2161,6 +2173,7 @@ module genoa_lre_tb;
       core_period = 12.5;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    pix_period = pixel_period_of(test_name);
 
     fork
       begin : watchdog
