@@ -229,11 +229,15 @@ eco-handoff: $(ECO_LAYOUT)/final.gds eco-checks
 	  $(MAKE) handoff LAYOUT=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb -o $(ECO_LAYOUT)/final.gds
 	cp $(ECO_LAYOUT)/changed_instances.csv $(ECO_HANDOFF)/changed_instances.csv
 
-# the sampler's STEP mutant changes no draw: a proof, and the same proof
-# failing with the mutant's clear left out
+# proofs that four surviving mutants change no output, each also seen to
+# fail (exit 1, not an error) on a variant that does
+MUTANT_PROOFS := sampler_step table_read core_error matcher_active
+
 mutant-proof:
-	python3 tests/mutants/sampler_step.py
-	! python3 tests/mutants/sampler_step.py --fault
+	for proof in $(MUTANT_PROOFS); do \
+	  python3 tests/mutants/$$proof.py || exit 1; \
+	  python3 tests/mutants/$$proof.py --fault; test $$? -eq 1 || { echo "$$proof: the faulty variant did not fail the proof"; exit 1; }; \
+	done
 
 # release 1.1: the spare checks, each seen to fail in spare-check-test, scan
 # shift through the spare layout's netlist, the fingerprint of its base and

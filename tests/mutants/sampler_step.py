@@ -114,7 +114,9 @@ def main():
     status = os.path.join(WORK, "sampler_step", "status")
     verdict = open(status).read().split()[0] if os.path.exists(status) else "ERROR"
     print(f"sampler STEP mutant{' with the fault' if arguments.fault else ''}: {verdict}, log in {WORK}/sby.log")
-    return 0 if result.returncode == 0 and verdict == "PASS" else 1
+    if result.returncode == 0 and verdict == "PASS":
+        return 0
+    return 1 if verdict == "FAIL" else 2
 
 
 if __name__ == "__main__":
@@ -122,4 +124,4 @@ if __name__ == "__main__":
         sys.exit(main())
     except (Failure, OSError, subprocess.SubprocessError) as error:
         print(f"sampler STEP mutant: ERROR, {error}")
-        sys.exit(1)
+        sys.exit(2)
