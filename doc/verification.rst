@@ -604,15 +604,23 @@ Clocks and drive
    * - ``clk``
      - ``+period_ns`` (12.5 ns)
      - 3.217 ns
-   * - ``pix_clk``
+   * - ``pix_clk``, ``workload`` and ``overrun``
      - 25.002 ns
+     - 7.391 ns
+   * - ``pix_clk``, other runs
+     - 15.0012 ns
      - 7.391 ns
    * - ``hclk``
      - 19.998 ns
      - 1.113 ns
 
-The pixel and bus clocks are 0.01% off their nominal periods, so their phase
-against the core clock drifts through every alignment within each frame.
+The pixel and bus clocks are 0.008% and 0.01% off round periods, so their
+phase against the core clock drifts through every alignment within each
+frame. The workload measures throughput at the rated pixel clock, and
+``overrun`` keeps it because its frame timing and its ``STATUS`` poll were
+set up for it. The other runs send pixels at 66.7 MHz, which the interface
+allows because it stays below one pixel a core cycle, so that their frames
+take 40% less time.
 
 Inputs change on falling edges, and outputs are taken at rising edges by
 always blocks. A task that waits on a rising edge can be resumed by the
@@ -672,9 +680,10 @@ These hold in every run:
   until the first ERROR, every read after that must be refused, and at least
   one of each must be seen. This is the interface's ERROR for a table read
   during registration and for one waiting for the port when matching
-  starts. Each frame's reads start three ``hclk`` cycles later than the
-  previous frame's (modulo ten), so that frames meet the start of
-  registration at different points of a read. ``workload`` leaves them out,
+  starts. The first frame's reads in a run start six ``hclk`` cycles after
+  that point, and each later frame's three cycles later than the previous
+  one's (modulo ten), so that frames meet the start of registration at
+  different points of a read. ``workload`` leaves them out,
   because they would hold the bus while it times ``STATUS.matching``.
 
 Every run that registers a frame prints ``FIGURE post_match_cycles N``. For
@@ -705,7 +714,7 @@ Runs
        before, and every frame gives its own result
      - R4
    * - ``draws``
-     - ``draws`` 0 to 3, two blank lines apart
+     - ``draws`` 0 to 3, six blank lines apart
      - ``M`` = 3 with keypoint 0, ``M`` = 4, ``M`` = 24, ``K`` = 12; latency
        of each frame, and the next frame is not overrun
      - R1, C1
@@ -779,7 +788,7 @@ arrives, so that frame 1 ends inside frame 0's registration at any lane
 count. The ``bus`` run reads the map and a core register with ``clk`` at 8
 times its period and no frame in flight, so that read data must follow its
 acknowledge when the core clock is slower than ``hclk``. No other run
-changes a clock. ``+pixel_start_edge=N`` moves the
+changes a clock while it runs. ``+pixel_start_edge=N`` moves the
 second ``pix_sof`` of ``reset_pixel`` to edge ``N`` after the release (8
 unless given), to find where a design starts to accept pixels.
 
@@ -805,99 +814,148 @@ Build and run from the project root:
      $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
    obj_dir/Vgenoa_lre_tb +test=workload +period_ns=12.5
 
-The build takes about 8 minutes. The runs below were made on the RTL at 16
-lanes, one at a time. The times are wall-clock seconds with the SRAM models
-of ``tb/models/``, and with a copy of them without their ``#1`` and ``#3``
-delays, which gives the same values at every rising edge.
+The build takes about 8 minutes. The sign-off command's bench check builds
+the bench with its own options and the SRAM models of ``tb/models/``, runs
+the twelve runs four at a time, and gives their time as the sum of the runs'
+wall-clock times. It asks for under 40 s, because gate-level simulation and
+the mutant check repeat the runs many times.
+
+The function checks of release 1.1 are the lock, design, bench, coverage and
+mutant checks of the sign-off command at ``-j 4``, on the bench of this
+release, with the output in ``build/signoff/bench11``. The figures before
+are those of the same checks on the bench before it (lock, design, bench and
+coverage in ``build/signoff/bench11_before``), and the mutant figures of the
+function checks of 2026-12-23 below. The time is the sum that the bench check
+reports. It moves by a few seconds with the load on the machine (46 s and
+44 s for the same bench), so the instructions that each bench binary of the
+two bench checks executes over the twelve runs, counted with callgrind, are
+given too.
 
 .. list-table::
    :header-rows: 1
 
+   * - figure
+     - before
+     - release 1.1
+   * - bench runs, sum of wall-clock times
+     - 43.9 s
+     - 28.5 s
+   * - instructions executed by the twelve runs
+     - 117.2 billion
+     - 94.9 billion (19% fewer)
+   * - lines covered
+     - 1,259 of 1,269 (99.2%)
+     - 1,259 of 1,269 (99.2%)
+   * - branches covered
+     - 509 of 515 (98.8%)
+     - 509 of 515 (98.8%)
+   * - mutants caught
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - mutants caught in control logic
+     - 17 of 20 (85.0%)
+     - 17 of 20 (85.0%)
+
+The two wall-clock figures were taken at different loads. At the load of
+the first, 19% fewer instructions would give about 36 s.
+
+A run costs about the same for every simulator time step, and there is one
+for each edge of the three clocks, so a run's time follows the length of its
+frames. The bench was shortened by sending pixels at 66.7 MHz in ten runs
+(see `Clocks and drive`_), which removes about 30% of the time steps of a
+frame, by six instead of two blank lines between the frames of ``draws``,
+which keeps its table reads ahead of the next frame's keypoints at the
+faster rate, and by a wait of 2,000 instead of 12,000 core cycles before
+``overrun`` checks its skipped frame. No check was dropped, and every frame
+of every run is still sent.
+
+.. list-table:: Runs in the function checks of release 1.1
+   :header-rows: 1
+
    * - run
-     - result
      - post_match_cycles
-     - seconds
-     - seconds, models without delays
+     - simulated time before
+     - simulated time
+     - seconds, as the simulator gives them
    * - ``workload``
-     - pass
      - 8,762
-     - 19.0
-     - 8.6
+     - 13.66 ms
+     - 13.66 ms
+     - 6.0
    * - ``short``
-     - pass
      - 8,232
-     - 9.4
-     - 4.7
+     - 7.14 ms
+     - 4.58 ms
+     - 3.6
    * - ``draws``
-     - pass
      - 8,762
-     - 10.1
-     - 4.7
+     - 7.06 ms
+     - 4.56 ms
+     - 3.5
    * - ``degenerate``
-     - pass
      - 8,221
-     - 14.8
-     - 5.7
+     - 9.45 ms
+     - 5.81 ms
+     - 3.0
    * - ``bad``
-     - pass
      - 8,220
-     - 4.7
-     - 2.2
-   * - ``overrun``
-     - pass
-     - 8,762
-     - 3.4
-     - 1.5
-   * - ``reset_core``
-     - pass
-     - 8,232
-     - 8.6
-     - 3.8
-   * - ``reset_pixel``
-     - fail (since passes)
-     - 8,232
-     - 4.3
-     - 2.2
-   * - ``reset_bus``
-     - pass
-     - 8,232
-     - 3.9
+     - 3.40 ms
+     - 2.19 ms
      - 1.7
+   * - ``overrun``
+     - 8,762
+     - 2.72 ms
+     - 2.67 ms
+     - 1.4
+   * - ``reset_core``
+     - 8,232
+     - 6.04 ms
+     - 4.03 ms
+     - 2.1
+   * - ``reset_pixel``
+     - 8,232
+     - 2.89 ms
+     - 1.88 ms
+     - 1.3
+   * - ``reset_bus``
+     - 8,232
+     - 2.91 ms
+     - 1.89 ms
+     - 1.5
    * - ``bus``
-     - pass
      - 8,232
-     - 3.4
-     - 1.6
+     - 2.56 ms
+     - 1.81 ms
+     - 1.2
    * - ``output``
-     - pass
      - 8,232
-     - 5.9
-     - 2.5
+     - 4.17 ms
+     - 2.65 ms
+     - 2.0
+   * - ``bounds``
+     - 8,228
+     - 2.86 ms
+     - 1.85 ms
+     - 1.5
    * - total
      -
+     - 64.9 ms
+     - 47.6 ms
      -
-     - 87.5
-     - 39.1
 
 At ``K`` = 256 a frame's result comes 16,954 cycles after its last pixel, of
 which 16 x 512 are matching (``STATUS.matching`` lasts about 8,220 cycles).
 The figure is below 10,000 in every frame, and ``draws`` frame 0 (``M`` = 3)
 takes no longer than the workload.
 
-The table is from the bench's first build, before the ``bounds`` run was
-added. ``reset_pixel`` failed then: the frame whose ``pix_sof`` is taken at
-the 8th rising ``pix_clk`` edge after ``pix_rst_n`` rises (released at
-1,504,152.7 ns, core cycle 120,332) was not detected and gave no result. The
-bench had set that ``pix_sof`` up in the same time step as the pixel
-engine's falling-edge update, so the order of the two processes decided
-whether it reached the design at edge 7, where the design rightly ignores
-it. The bench now hands the port to the engine after edge 7; the run
-passes, and with ``+pixel_start_edge=7`` it fails as it should. In the
-sign-off command's bench check of runs 08 and 09, all twelve runs pass,
-``bounds`` included; their times were not measured again.
-
-With the SRAM models as they are, the runs take about 88 s against the 40 s
-allowed. The models' delayed assignments account for more than half of that.
+In the bench's first build ``reset_pixel`` failed: the frame whose
+``pix_sof`` is taken at the 8th rising ``pix_clk`` edge after ``pix_rst_n``
+rises was not detected and gave no result. The bench had set that
+``pix_sof`` up in the same time step as the pixel engine's falling-edge
+update, so the order of the two processes decided whether it reached the
+design at edge 7, where the design rightly ignores it. The bench now hands
+the port to the engine after edge 7; the run passes, and with
+``+pixel_start_edge=7`` it fails as it should.
 
 Each check was seen to fail on a wrong input: a table word and a coefficient
 changed in a copy of the case files, ``K`` set to 0 (latency over 10,000),
@@ -921,32 +979,79 @@ check), a frame without keypoints whose matching never ends (no result), and
 the first slow-clock access expected as OKAY. The ``STATUS.matching`` poll
 was only seen to pass.
 
-The sampler's ``STEP`` mutant is answered by a proof instead of a run:
-``tests/mutants/sampler_step.py`` shows with a model checker that the
-mutant's ``product`` equals the design's in every state in which it is
-read, so the mutant changes no draw. The proof fails when the mutant's clear
-of ``product`` is left out. ``make mutant-proof`` runs both, and
-``tests/mutants/README.rst`` gives the argument.
+Three of the mutants that survive these checks, and the sampler's ``STEP``
+mutant before them, change no output under any input sequence at a fixed
+ratio of the clocks, so no run can catch them. Each is answered by a proof
+with a model checker instead, on the smallest part of the design that shows
+it, and each proof fails on a variant that does change an output.
+``tests/mutants/README.rst`` gives each argument.
 
-The bench, with these checks, also passes all twelve runs in the four-state
-simulator (see ``tools/``).
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - proof
+     - failing variant
+   * - ``rtl/match_sampler.v:145``, the ``STEP`` case match inverted for
+       ``product``
+     - ``sampler_step.py``: the mutant's product equals the design's in
+       every state that reads it
+     - the mutant's clear left out
+   * - ``rtl/core_registers.v:236``, ``bus_kt_read`` left high by a table
+       read refused as registration starts
+     - ``table_read.py``: the mutant only adds port-0 reads, and no capture
+       of such a read is taken by the bus side or by the RANSAC readers
+     - the RANSAC readers a cycle late
+   * - ``rtl/ahb_slave.v:168``, the capture of ``core_error`` with its
+       condition inverted
+     - ``core_error.py``: with both clocks at fixed periods in any phase,
+       the two errors agree wherever the response reads them; at the rated
+       periods and at every pair of half periods from 1 to 7 steps
+     - the state term alone inverted
+   * - ``rtl/matcher.v:71``, ``match_keypoints != 0`` stuck at 1 for the
+       lane clock's enable
+     - ``matcher_active.py``: a lane's load and first tokens at the start
+       of a pass leave it in the same state whatever it held before
+     - a lane that keeps its result past its first token
+
+The proofs of the last two rest on written arguments as well: that every
+reader of a port-0 capture takes it at the third edge after its read, and
+that the matcher gives every lane its tokens in the first pass of a frame
+and writes it back only from the second. Each script stops if the RTL lines
+of its argument change.
+
+The mutant of ``ahb_slave.v:168`` does change the response when the clock
+ratio changes abruptly. With free clocks the model checker finds a sequence
+in which one ``hclk`` period stretches to four core clock periods just after
+the core acknowledged a request that ``hresetn`` had cut, and the mutant
+answers the next access with the error of the cut one. The interface says
+``Bus accesses to the core are served at any ratio of clk to hclk``, but
+nothing of a clock whose period changes. In that sequence the design's own
+answer is right only by the timing of the late acknowledge (see
+`Weaknesses`_), so no run checks it.
+
+The bench before release 1.1, with the survivor checks, passed all twelve
+runs in the four-state simulator (see ``tools/``), and in the whole
+sign-offs of runs 10 and 11, made from a clean checkout at ``7203466``, the
+gate-level check passed all twelve on the synthesis and final netlists (24
+of 24). The release 1.1 bench, with its faster pixel clock and the new start
+of its table reads, passed the gate-level check run on its own
+(``build/signoff/bench11_gatesim``, 24 of 24, on the synthesis and final
+netlists of the frozen layout as built in ``build/``). It has not been run in
+the four-state simulator.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The function checks after the survivor tests (2026-12-23: lock, design,
-bench, coverage and mutants of the sign-off command, at ``-j 4``, on the
+In the function checks of release 1.1 the mutant check, with its own draw of
+30 mutants over the design and 20 in control logic, caught 26 of 30
+and 17 of 20 in control logic, within its limits of 26 and 14. The
+same seven mutants survive as in run 09 and in the function checks of
+2026-12-23 (lock, design, bench, coverage and mutants at ``-j 4`` on the
 working tree of commit ``b026847``, whose bench and RTL are those of
-``7203466``) passed all five. The mutant check, with its own draw of 30
-mutants over the design and 20 in control logic, caught 26 of 30 (86.7%) and
-17 of 20 in control logic (85.0%), within its limits. Lines are at 99.2% and
-branches at 98.8%. All twelve runs pass and took 46 s together.
-
-The same seven mutants survive as in run 09. None changes a port in any
-run: a build of the mutated design with this bench ran each of the seven in
-all twelve runs, and all 84 runs passed. The interface and the
-specification say nothing about the internal signals that four of them
-change.
+``7203466``), which caught 26 of 30 and 17 of 20. In those checks a build of
+the mutated design with that bench ran each of the seven in all twelve
+runs, and all 84 runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -978,33 +1083,32 @@ change.
        inverted, in the logic of ``bus_kt_read``
      - a table read refused because matching started while it waited leaves
        ``bus_kt_read`` high, so port 0 of the table is read in every free
-       cycle until the next table read. The verify lane, the samples and
-       the bus take their words before such a read can overwrite them
-     - exercised and survives: the reads across registration now reach
-       this branch (lines 236 and 273 are covered, as they were not in run
-       09), and every later frame and table read is still correct. Not
-       proved equivalent
+       cycle until the next table read is granted. The verify lane, the
+       samples and the bus take their words before such a read can
+       overwrite them
+     - proved to change no output (``table_read.py``). The reads across
+       registration reach this branch in frames of ``draws``,
+       ``degenerate`` and ``overrun`` (lines 236 and 273 are covered)
    * - ``rtl/ahb_slave.v:168``, the condition that captures ``core_error``
        inverted (control)
      - the bus side takes ``access_error`` one ``hclk`` cycle before the
        synchronised acknowledge instead of with it. The core sets the error
        no later than the acknowledge and holds it while the acknowledge is
        high, so the value is the same
-     - survives: ``bus`` followed a refused core access with a served one
-       already in run 09 (the pipelined mix and the accesses during
-       RANSAC), and now also at a slow core clock. Not proved equivalent
+     - proved to change no output at fixed clock periods
+       (``core_error.py``). It changes the response only when a clock
+       changes its period, which the interface does not cover
    * - ``rtl/match_sampler.v:145``, the ``STEP`` case match inverted
        (control)
      - ``product`` is held in ``STEP`` and cleared in the other states but
        ``MULTIPLY``
-     - proved to change no draw (``make mutant-proof``)
+     - proved to change no draw (``sampler_step.py``)
    * - ``rtl/matcher.v:71``, ``match_keypoints != 0`` stuck at 1 (control)
      - after a frame without keypoints the matcher's lane clock keeps
        running. ``STATUS.matching`` comes from the frame control and does
        not change, and each lane reloads its best entry on its first token
        of the next frame
-     - survives the frame without keypoints and the frame matched after
-       it. Not proved equivalent
+     - proved to change no output (``matcher_active.py``)
 
 Weaknesses
 ~~~~~~~~~~
@@ -1014,13 +1118,36 @@ Weaknesses
   bench with an internal probe, outside the repository). The interface does
   not say whether it may. The poll in ``overrun`` reads ``STATUS`` only twice
   in that time and passes because neither read falls in those two cycles.
-  A change of timing alone can make it fail. The interface should state
-  the rule, or the check should allow a pulse of a few cycles.
+  A change of timing alone can make it fail, and ``overrun`` keeps the rated
+  pixel clock for that reason. The interface should state the rule, or the
+  check should allow a pulse of a few cycles.
 * The reads across registration reach the state in which a table read
-  waits while matching starts only when a read lands in the core cycle
-  before it. In the runs above this happens by the phase of the clocks,
-  and the coverage check is what shows it. ``core_registers.v:240`` (a
-  table read waiting for a detector write) and ``:204`` stay uncovered.
-* The twelve runs take 46 s together, against the 40 s that the sign-off
-  command asks for, up from 44 s in run 09.
-* The gate-level check (``gatesim``) was not run with the new checks.
+  waits while matching starts only when a read's decode falls in the core
+  cycle in which matching starts. This happens by the phase of the clocks,
+  and the coverage check is what shows it. With the faster pixel clock and
+  the old start offsets no frame caught it, and lines 236 and 273 of
+  ``core_registers.v`` fell out of the coverage. The first offset of six
+  ``hclk`` cycles was then chosen by simulation with a probe outside the
+  repository: one frame each of ``draws``, ``degenerate`` and ``overrun``
+  catches it. ``core_registers.v:240`` (a table read waiting for a detector
+  write) and ``:204`` stay uncovered.
+* When ``hresetn`` cuts a core access and is released within a few core
+  clock periods, and the core clock is slow, the core can acknowledge the
+  cut request after the bus side's four settling cycles. The first access
+  after the reset then takes that response as its own. This was seen in a
+  simulation of the bus slave and the core registers outside the
+  repository, with ``hclk`` at 20 ns: a read of an unmapped core address is
+  cut by an ``hresetn`` pulse of one ``hclk`` cycle, and a read of
+  ``RANSAC_SEED`` follows in the first cycle after the release. With
+  ``clk`` at 100 ns (the ``bus`` run's slow clock) the read of
+  ``RANSAC_SEED`` got ERROR and data 0 when the pulse came 370 to 520 ns
+  into the cut access's data phase, and likewise at 50 and 37.5 ns, but not
+  at 25 or 12.5 ns. The interface says that such an access is served at any
+  clock ratio, and it gives no least length for ``hresetn``. The RTL is
+  frozen, and no run checks this case.
+* The mutant proofs of ``core_registers.v:236`` and ``matcher.v:71`` take
+  the readers' timing and the matcher's passes from written arguments, and
+  the proof of ``ahb_slave.v:168`` covers clock pairs up to 7:1 and the
+  rated pair. ``make mutant-proof`` (in CI) runs all four proofs and
+  requires each failing variant to end as a failed proof (exit 1), so an
+  error of a script (exit 2) fails it.
