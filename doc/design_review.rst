@@ -233,3 +233,83 @@ figures and the installed kit.
        specification's table.
      - ``make kit-test`` in CI, which also fails on a kit without a named
        family; passing
+
+Fourth review: spare cells and metal-only changes
+-------------------------------------------------
+
+The plan for release 1.1 (spare cells added to release 1.0) and release 1.2
+(a first metal-only change on them) was checked by reading against the
+sign-off command's notes on frozen layouts and equivalence and the release
+1.0 configuration and run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, status
+   * - M1
+     - A metal-only change made by editing the RTL in place would rebuild
+       the frozen synthesis, release 1.0 and release 1.1 from the new RTL.
+       The base-layer comparison would then start from a release 1.1 that
+       was never released, and the earlier benches would fail on the
+       changed testbench.
+     - high
+     - A change's RTL, model and testbench stand as patches applied to a
+       copy with its own design description. The base of release 1.1 is
+       recorded in a committed fingerprint, which a rebuilt 1.1 must match
+       before a metal-only change starts.
+     - ``scripts/fingerprint.py compare`` in ``make spares-checks`` on the
+       rebuilt release 1.1; ``make spare-check-test`` in CI shows it
+       failing on a base with one cell moved and on a changed poly shape;
+       passing (run 12)
+   * - M2
+     - Plain spare flops would break full scan: a register mapped onto a
+       non-scan spare sits outside all eight chains, and a scan check that
+       counts only scan masters still passes, as does the shift
+       simulation.
+     - high
+     - Spare flops are ``sdfrtp_1`` with scan enable and scan input tied,
+       which a fix joins to its domain's chain by metal. The scan check
+       counts every flop master, and every flop but an unused spare must
+       be in a chain.
+     - the scan check on the release 1.1 layout; ``make spare-check-test``
+       shows it failing on a layout with one flop swapped to ``dfrtp_1``
+       and on a used spare outside every chain; passing (run 12)
+   * - M3
+     - About 2% of the cells cannot put every logic cell within 150 um of a
+       group: the band alone needs about 48 groups on a lattice and each
+       edge channel about 11. A group with one ``buf_4`` and no delay cell
+       cannot pad a hold miss of 0.12 to 0.22 ns at ff.
+     - high
+     - Groups are planned from the layout on staggered rows in the band,
+       rows in the edge channels, one in each channel between macros, one
+       at each of the four densest windows and one in each pocket left
+       beyond reach (120 groups on release 1.0); each group holds one
+       ``clkdlybuf4s50_2``.
+     - the distance check over every logic cell, which fails with one group
+       removed; spares by cell in the run 12 record; passing (run 12: largest distance 135.4 um)
+   * - M4
+     - A metal-only patch has no antenna repair. A patch net into an SRAM
+       input, or any long patch net, can break the antenna rule, and the
+       ECO's route stage repairs by inserting diodes, which the base-layer
+       comparison forbids.
+     - high
+     - Each group holds two ``diode_2``; in a metal-only change antennas
+       are repaired only by joining spare diodes or by a jump to a higher
+       metal.
+     - release 1.2's antenna check and its base-layer comparison; open
+       until release 1.2
+   * - M5
+     - Signing off only the newest configuration lets a change to a shared
+       file (common sign-off settings, constraints, setup or ECO scripts)
+       break the frozen design or release 1.0 unseen, while ``make
+       signoff`` still ends in SIGNOFF PASS.
+     - high
+     - ``make signoff`` builds every layout of the chain and runs the whole
+       sign-off and the project's checks on each, each on its own kit.
+     - the clean-checkout ``make signoff`` of run 12, with the frozen
+       design, release 1.0 and release 1.1 each signed off; passing (run 12)

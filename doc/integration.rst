@@ -22,13 +22,12 @@ clean checkout, which rebuilt both layouts to the same DEF. Run 10 passed.
 Run 11 passed every check of its design, layout and timing in its first run,
 whose record check failed on one figure (``wire_length_um``) missing from the
 record; once it was recorded, the rerun ended SIGNOFF PASS. Run 12 is the
-clean-checkout ``make signoff`` that builds and signs off all three layouts.
-The figures of run 12 in this document were read ahead of that run from a
-build of the same sources, its hand-off and a whole sign-off of it. That
-sign-off passed 30 checks and failed only ``record``, because
-``runs/signoff.csv`` holds no figures of release 1.1 yet. The layouts are
-deterministic, and the figures are to be checked against run 12 when it
-ends. A figure that rests on the SRAMs' typical-only timing views is marked
+clean-checkout ``make signoff`` at commit ``6ffd9a3`` that builds and signs
+off all three layouts; each ended SIGNOFF PASS. The figures of run 12 in
+this document were first read from a build of the same sources, its
+hand-off and a whole sign-off of it, and run 12 rebuilt the same layouts
+and gave the same sign-off figures (slack, clock, IR drop, power, spare
+checks). A figure that rests on the SRAMs' typical-only timing views is marked
 as an estimate.
 
 Outline

@@ -121,3 +121,13 @@ linked in the first column.
      - 0
      - 0
      - 36,424 (sign-off)
+   * - :doc:`12_spare_cells`
+     - 16 lanes, updated kit, spares
+     - spare stage on run 11's database to GDS; clean-checkout ``make
+       signoff`` of all three layouts with ``--release``, SIGNOFF PASS on each
+     - +0.284 (flow), +0.539 (sign-off)
+     - 0
+     - +0.117 (flow), +0.097 (sign-off)
+     - 0
+     - 0
+     - 36,424 without the 2,280 spares and tie cells (sign-off 38,704)
