@@ -12,7 +12,7 @@ SDC_ALL := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib/flow.tcl flow/$(TOP)/setup.tcl $(SDC_ALL)
 NETLIST := $(BUILD)/synth/$(TOP).v
 
-.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco signoff-spares eco-checks eco-scan-shift eco-handoff spares-checks spares-fingerprint spares-scan-shift spares-handoff spares-picture spare-check-test mutant-proof clean FORCE
+.PHONY: all test model cases function signoff synth floorplan place cts early equiv check-floorplan check-floorplan-bad pictures scan-shift xprop route gds clock-report handoff kit kit-test eco-check-test signoff-frozen signoff-eco signoff-spares eco-checks eco-scan-shift eco-handoff spares-checks spares-fingerprint spares-scan-shift spares-handoff spares-picture spare-check-test mutant-proof metal-function clean FORCE
 .DELETE_ON_ERROR:
 # hand-off sessions share the run-time SRAM view copies
 .NOTPARALLEL: handoff
@@ -178,7 +178,7 @@ function:
 # and on its own kit. SIGNOFF_FLAGS takes the command's --record and --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-frozen signoff-eco signoff-spares
+signoff: signoff-frozen signoff-eco signoff-spares signoff-metal
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -247,6 +247,8 @@ SPARE_GDS := $(SPARE_LAYOUT)/final.gds
 SPARE_HANDOFF := $(SPARE_LAYOUT)/handoff
 SPARE_FINGERPRINT := eco/spares/release_1_1.json
 
+include eco/metal/metal.mk
+
 spares-checks: $(SPARE_GDS) $(KIT)/kit.txt
 	python3 scripts/spare_check.py count --def $(SPARE_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
 	python3 scripts/spare_check.py distance --def $(SPARE_DEF)
@@ -284,8 +286,13 @@ spares-picture: $(SPARE_LAYOUT)/final.odb
 spare-check-test: $(KIT)/kit.txt $(LAYOUT)/place.odb
 	$(PYTHON_EXE) tests/spares/run.py --def $(LAYOUT)/place.def --banned $(KIT)/banned.txt
 
+# the copy's RTL and bench, as function does for the released sources
+metal-function: $(METAL_DESIGN)
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/metal_function
+
 # continuous integration
-test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test spare-check-test mutant-proof
+test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test spare-check-test mutant-proof \
+  metal-sources metal-function errata-proof metal-check-test
 
 clean:
 	rm -rf $(BUILD)
