@@ -1,6 +1,11 @@
 include = ["signoff/genoa_lre.limits.toml", "signoff/genoa_lre.common.toml"]
-design = "build/genoa_lre_metal/src/design.json"
+design = "$copy/design.json"
 patience = 4
+
+# the patched copy; the errata bench check runs the same bench on a copy with
+# the testbench patch alone (-D copy=...), where it must fail
+[vars]
+copy = "build/genoa_lre_metal/src"
 
 # release 1.2: two errata fixed in metal on the routed release 1.1 layout. The
 # patched copy's RTL and bench, and its resynthesised netlist

@@ -196,5 +196,22 @@ metal-handoff: $(METAL_GDS) metal-checks
 	cp $(METAL_LAYOUT)/reports/final_changed_nets.txt $(METAL_HANDOFF)/changed_nets.txt
 	python3 scripts/errata_table.py --doc doc/interface.rst --out $(METAL_HANDOFF)/errata.rst
 
-signoff-metal: metal metal-checks metal-region-trial metal-scan-shift metal-xprop errata-proof metal-handoff
+signoff-metal: metal metal-checks metal-region-trial metal-scan-shift metal-xprop errata-proof errata-bench metal-handoff
 	signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_metal
+
+# the errata bench checks on release 1.1's RTL: the bench with the testbench
+# patch alone must fail in reset_bus and overrun, on the errata, and nowhere else
+METAL_BENCH11 := $(METAL)/bench11/src
+
+.PHONY: errata-bench
+errata-bench:
+	python3 scripts/metal_copy.py --out $(METAL_BENCH11) eco/metal/patches/tb.patch
+	signoff run signoff/$(TOP)_metal.toml -D copy=$(METAL_BENCH11) --only bench --out build/signoff/errata_bench \
+	  > $(METAL)/errata_bench.log 2>&1; test $$? -eq 1 || { tail -20 $(METAL)/errata_bench.log; exit 1; }
+	grep -o 'fail run/test=[a-z_]*' $(METAL)/errata_bench.log | sort -u > $(METAL)/errata_bench_runs.txt
+	printf 'fail run/test=overrun\nfail run/test=reset_bus\n' | diff - $(METAL)/errata_bench_runs.txt \
+	  || { echo "errata bench: release 1.1 fails in other runs than reset_bus and overrun"; exit 1; }
+	grep -h 'BENCH FAIL' build/signoff/errata_bench/bench/run.test=reset_bus.log build/signoff/errata_bench/bench/run.test=overrun.log \
+	  | grep -c 'hresetn cut a core\|STATUS.matching is set' | grep -qv '^0$$' \
+	  || { echo "errata bench: the failures are not the errata checks"; exit 1; }
+	grep -h 'BENCH FAIL' build/signoff/errata_bench/bench/run.test=reset_bus.log build/signoff/errata_bench/bench/run.test=overrun.log | cut -c1-220
