@@ -301,8 +301,9 @@ sign-off command's notes on frozen layouts and equivalence and the release
      - Each group holds two ``diode_2``; in a metal-only change antennas
        are repaired only by joining spare diodes or by a jump to a higher
        metal.
-     - release 1.2's antenna check and its base-layer comparison; open
-       until release 1.2
+     - release 1.2's antenna stage (no violation after the route, so no
+       spare diode joined) and its base-layer region compare; passing
+       (run 14)
    * - M5
      - Signing off only the newest configuration lets a change to a shared
        file (common sign-off settings, constraints, setup or ECO scripts)
@@ -313,3 +314,86 @@ sign-off command's notes on frozen layouts and equivalence and the release
        sign-off and the project's checks on each, each on its own kit.
      - the clean-checkout ``make signoff`` of run 12, with the frozen
        design, release 1.0 and release 1.1 each signed off; passing (run 12)
+
+Fifth review: release 1.2, two errata fixed in metal
+----------------------------------------------------
+
+The plan for release 1.2 was checked by working the errata's cases through
+the bus slave and core registers cycle by cycle, and by reading the base
+comparison and the ``[frozen]`` settings against the release 1.1 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, status
+   * - N1
+     - A request tag cleared by ``hresetn`` leaves the fault: two pulses
+       give the access after them the same tag as the cut one, which then
+       takes the cut access's late acknowledge. With ``hclk`` at 20 ns the
+       request is low from 10 to 120 ns, so at ``clk`` 125 ns the core can
+       miss the cut, serve the cut write after the next request is raised
+       and then hold that request forever. A bench that stops at ``clk``
+       100 ns does not see it.
+     - high
+     - ``hresetn`` no longer cuts the handshake: the request stays up until
+       acknowledged, its response is dropped, and no new request is raised
+       until the old handshake is idle (specification, Release 1.2). The
+       bench adds ``clk`` 125 ns and a stretched core period.
+     - the bench's ``hresetn`` cuts of reads and writes at ``clk`` 125 to
+       12.5 ns and with a stretched period, failing on release 1.1; the
+       free-clock proof ``tests/errata/stale_response.py``, failing on
+       release 1.1 and holding on release 1.2; passing (run 14)
+   * - N2
+     - A two-flop synchroniser of ``hresetn`` on ``clk`` misses a one-cycle
+       pulse between slow core edges, and where it catches one it acts
+       after the stale acknowledge. An asynchronous clear would act in
+       time but could clear the access state just before an edge that
+       loads the core's address or drops the map's chip select, clears it
+       in scan shift, and falls under the common ``hresetn`` crossing entry
+       unjudged.
+     - high
+     - Nothing derived from ``hresetn`` enters the core domain.
+     - the crossing check of the release 1.2 sign-off with the release 1.1
+       entries; the four-state reset check on the copy's RTL; passing
+       (run 14)
+   * - N3
+     - The release 1.1 fingerprint cannot pass on any metal-only change. A
+       via onto a spare output holds an li1 square inside the pin, which
+       changes the instance digest although the li1 mask is unchanged.
+     - high
+     - Base layers are compared as flattened, merged regions of each layer
+       against a reference written from the rebuilt release 1.1 once its
+       fingerprint compare passed; the changed masks are listed the same
+       way. The sign-off command's ``frozen`` item for li1 counts such vias
+       too, so the nets that the change reconnects are listed under
+       ``except`` with that reason.
+     - ``make metal-check-test`` in CI (via on a pin passes, li1 outside a
+       pin fails); ``make metal-region-trial`` on the rebuilt release 1.1;
+       the region compare of release 1.2; passing (run 14)
+   * - N4
+     - The ``[frozen]`` layer list named the changed layers, while the
+       command's ``layers`` are those that must stay unchanged, so no
+       release could pass and nothing held via4 or met5. The route stage
+       also removed the met5 fill, which the final stage did not redraw.
+     - medium
+     - ``layers = ["li1", "via4", "met5"]`` with the changed layers named in
+       the reason; the route stage removes only met1 to met4 fill.
+     - the ``frozen`` item of the release 1.2 sign-off; the region compare
+       showing li1, via4, met5 and the met5 fill unchanged; passing
+       (run 14)
+   * - N5
+     - A ``STATUS`` read samples the register once, and back-to-back reads
+       sample at least seven core edges apart, so one poll per frame sees
+       the two-cycle ``STATUS.matching`` pulse about once in seven frames
+       without keypoints.
+     - medium
+     - About 14 short frames without keypoints, the first read one core
+       cycle later in each, so that the reads cover every core cycle from
+       frame end to RANSAC start.
+     - the bench's ``STATUS`` check, failing on release 1.1; the proof
+       ``tests/errata/status_matching.py``; passing (run 14)

@@ -154,8 +154,16 @@ the bus register window and a write to a read-only bus register get the
 ERROR response at once. Other core-window faults (an unmapped core address, a
 write to a read-only core register or to the keypoint table, a refused map
 write) get it after the handshake's wait states. A core access in the first
-cycle after ``hresetn`` rises waits four more ``hclk`` cycles while the
-core's state is sampled again, and is then served.
+cycle after ``hresetn`` rises waits four more ``hclk`` cycles, and is then
+served.
+
+``hresetn`` ends the AHB transfer but not a handshake with the core that is
+already under way. A cut request is either served by the core before the
+next request is raised or not served at all, a cut write is made at most
+once, and the cut access's response is dropped. No access ever takes the
+response of another, at any ratio of ``clk`` to ``hclk``, with a ``clk``
+period that changes between cycles, and for every length and position of
+the ``hresetn`` pulse. Releases 1.0 and 1.1 differ here (see Errata).
 
 Address map
 ~~~~~~~~~~~
@@ -249,8 +257,9 @@ All are cleared to the reset value by ``rst_n``.
      - ``STATUS``
      - R
      - 0
-     - 0 ``detecting``, 1 ``matching``, 2 ``ransac``, 3 ``result_held``
-       (``xf_valid``), 4 ``map_locked``
+     - 0 ``detecting``, 1 ``matching`` (never 1 for a frame without
+       keypoints), 2 ``ransac``, 3 ``result_held`` (``xf_valid``),
+       4 ``map_locked``
    * - 0x48
      - ``VESSEL_THRESHOLD``
      - RW
@@ -388,11 +397,47 @@ Resets
        ``pix_rst_n`` rises; a pixel before that is ignored, and a frame
        whose ``pix_sof`` is ignored is skipped up to the next ``pix_sof``
    * - ``hresetn``
-     - bus registers return to reset values; a core access in progress is
-       abandoned without a response
+     - bus registers return to reset values; a core access in progress ends
+       without a response, and its handshake with the core finishes with its
+       response dropped
      - the core keeps its registers, map, frames and results
      - a transfer in the first ``hclk`` cycle after ``hresetn`` rises is
        served, with wait states if it reaches the core
+
+Errata
+------
+
+Releases 1.0 and 1.1 carry two errata that release 1.2 fixes in metal. The
+figures come from a simulation of the bus slave and core registers and from
+the bench checks that release 1.2 adds, each of which fails on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - erratum
+     - symptom
+     - conditions
+     - workaround for software
+     - fixed in
+   * - stale core response after a short ``hresetn``
+     - the first core access after ``hresetn`` takes the response (data and
+       ERROR) of the access that the reset cut; a cut write may also be made
+       after the next request is raised
+     - ``hresetn`` cuts a core access while ``clk`` is slow against ``hclk``:
+       seen at ``clk`` 100, 50 and 37.5 ns with ``hclk`` 20 ns and a pulse of
+       one ``hclk`` cycle, for core periods above about 35 ns; never at the
+       rated 12.5 ns
+     - after ``hresetn``, wait at least four ``clk`` periods before the first
+       core access, or make one core read and discard it
+     - 1.2
+   * - ``STATUS.matching`` for a frame without keypoints
+     - ``STATUS.matching`` reads 1 for two core cycles between the end of a
+       frame without keypoints and RANSAC; a poll sees it about once in seven
+       such frames
+     - every frame without keypoints
+     - take a frame as matched only when ``LAST_FRAME.K`` of its result is
+       not 0
+     - 1.2
 
 Scan
 ----

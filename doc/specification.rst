@@ -849,3 +849,122 @@ orientations, and a digest of the GDS shapes on every layer except met1 to
 met4 and their vias) is recorded in ``eco/spares/release_1_1.json`` by
 ``scripts/fingerprint.py``. A rebuilt release 1.1 is compared with it before
 a metal-only change starts from it.
+
+Release 1.2: metal-only fix
+---------------------------
+
+Release 1.2 is release 1.1 with the two errata of the interface's Errata
+section fixed by a change of mcon, met1, via, met2, via2, met3, via3 and
+met4 and of the fill on met1 to met4. No cell is added, removed, moved or
+resized, and li1, via4, met5, the met5 fill and every layer below stay as
+released. The RTL, testbench and proofs of the fix stand as patches in
+``eco/metal/patches``, which make applies to a copy under build/, so that
+the frozen design, release 1.0 and release 1.1 still build from the
+released sources.
+
+Bus handshake
+~~~~~~~~~~~~~
+
+In release 1.1, ``hresetn`` cleared the bus side's request and reset the
+synchronisers of the core's acknowledge and ``core_up``. A core that had
+already taken the request acknowledged it later, and at a slow ``clk`` the
+acknowledge arrived after the bus side's four settling cycles, so the first
+access after the reset took it as its own. A request tag that ``hresetn``
+clears, or a synchronised ``hresetn`` into the core, does not remove the
+fault (design review, fifth section).
+
+In release 1.2 the handshake is no longer cut. The request register has no
+reset: once raised it stays high until the synchronised acknowledge is seen,
+or until ``core_up`` falls, and it is cleared at power-up through ``core_up``
+while the core is in reset. The synchronisers of the acknowledge, of
+``core_up`` and of the core's event toggles have no reset, so that they keep
+showing the core's levels through ``hresetn``. ``hresetn`` still ends the
+AHB transfer and returns the bus state machine to idle, so the response of
+a cut access is never captured. A new request waits until the old one is
+down and its acknowledge has fallen (``settled = settle[3] & ~access_request``
+in front of the ready condition). Nothing derived from ``hresetn`` enters
+the core domain, so the crossing entries are those of release 1.1. Because
+the event toggles now hold their value through ``hresetn``, their reload
+after the reset falls in the cycle before ``core_up`` has been seen for
+three cycles, and sets no ``IRQ_STATUS`` bit, as before.
+
+STATUS.matching
+~~~~~~~~~~~~~~~
+
+``STATUS.matching`` is ``phase_matching`` gated by a nonzero keypoint count
+of the frame. Both load on the same edge, so the gate is exact to the cycle.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/metal_map.py`` finds every object of the change by query in the
+routed release 1.1 layout and picks the spares. It first compares the
+copy's synthesis netlist with the frozen one: the registers that lose their
+reset must be exactly those whose reset pins the change moves to a high
+tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - group
+   * - ``settled``, the request's next state (held while up, raised from the
+       released logic while down) and ``core_up_hclk & ~acknowledge_hclk``
+     - ``inv_2``, ``and2_2``, ``nor2_2``, ``mux2_2``
+     - 101, beside the bus slave
+   * - ``phase_matching`` and keypoint count not 0
+     - ``nor2_2``, ``nand2_2``, ``or2_2``, ``o21ai_2``, ``inv_2``,
+       ``mux2_2``
+     - 053, beside the keypoint count
+   * - no reset on the request register and on ten synchroniser flops
+     - ``RESET_B`` on the high tie of groups 101, 052 and 102
+     - 
+
+The matcher's own ``keypoints == 0`` is a ``nor2_2``, 127 um from the
+nearest spare group, and a wire of that length gave it a slew of 0.64 ns at
+ss against the limit of 0.5 ns. The nonzero count is therefore built in the
+group from nets that drive harder: the ``or4_4`` that already carries bits
+5 to 8, and buffered copies of bits 0 to 4. A weak driver's wire weighs
+four times a strong one's when the spares are chosen. No spare flop is
+used, so the scan chains are those of release 1.1.
+
+Stages
+~~~~~~
+
+Each stage saves a database (``eco/metal/metal.mk``):
+
+#. before: the rebuilt release 1.1 is compared with its committed
+   fingerprint, and nothing else runs if that fails;
+#. map: the connection table and the table of used spares, checked against
+   the database;
+#. connect: spare inputs leave their ties, loads leave their old nets,
+   reset pins move to a high tie;
+#. route: global and detailed route of the changed nets only, after the
+   met1 to met4 fill is removed; the met5 fill stays;
+#. antenna: a violation would be mended only by a free spare diode within
+   135 um; none was found;
+#. repair: extracted timing and limits; a miss would be mended only by a
+   spare ``buf_4`` or ``clkdlybuf4s50_2`` or by layer choice, and the stage
+   stops on any miss; none was found;
+#. final: met1 to met4 fill, lists of changed nets and cells;
+#. GDS.
+
+Checks
+~~~~~~
+
+The project's checks of release 1.2 (``make metal-checks`` and the targets
+that ``signoff-metal`` names), each seen to fail on a bad input in CI:
+
+* the base layers of release 1.2 and of the rebuilt release 1.1 against the
+  reference ``eco/metal/release_1_1_regions.json``, as flattened, merged
+  regions of each layer, which a new via onto a spare pin leaves unchanged;
+  the reference was written from the rebuilt release 1.1 once its
+  fingerprint compare passed, and a trial that joins one spare output
+  passes while one with an li1 shape outside every pin fails;
+* the masks that differ between the release 1.2 and release 1.1 GDS, which
+  must lie in mcon to via3, met1 to met4 and their fill;
+* cells as released and used spares as tabled;
+* the released sources as release 1.1 was built from them;
+* the scan check and shift simulation, the four-state reset check on the
+  copy's RTL, and the clock report at ss.

@@ -783,6 +783,25 @@ Runs
        but outside [-2, 2), so the identity with a count of 0
      -
 
+Release 1.2's testbench (the patch ``eco/metal/patches/tb.patch``, applied
+to the copy) adds two checks inside existing runs. ``reset_bus`` first
+measures the data phase of an uncut core access and then cuts a read and a
+write of ``RANSAC_SEED`` with an ``hresetn`` pulse of one ``hclk`` cycle,
+falling 1 ns or 11 ns after each falling ``hclk`` edge of the data phase, at
+``clk`` 125, 100, 50, 37.5, 25 and 12.5 ns and at 12.5 ns with one core period
+stretched 16 times from the pulse on (441 cuts, at least 14 of each kind at
+each setting). In the first ``hclk`` cycle after the release it reads or
+writes ``MATCH_WINDOW`` and then ``RANSAC_SEED``, and checks data and
+response; a cut write made late or twice shows as a wrong seed. ``overrun``
+then sends repeats of its frame without keypoints at a 15 ns pixel clock
+and aims each ``STATUS`` read, from the known clock edges, at the next core
+cycle after the frame's end that no read has yet sampled. 18 frames cover
+every cycle from 0 to 20 after the end (RANSAC shows at 21); fewer cannot,
+since reads one idle ``hclk`` cycle apart sample at least 15 core cycles
+apart. ``make errata-bench`` runs this bench on the released RTL, where
+exactly these checks fail (run 14 record), and the release 1.2 sign-off runs
+it on the copy.
+
 The ``overrun`` run slows ``clk`` to 1.25 times its period while frame 1
 arrives, so that frame 1 ends inside frame 0's registration at any lane
 count. The ``bus`` run reads the map and a core register with ``clk`` at 8
@@ -1113,14 +1132,14 @@ runs, and all 84 runs passed.
 Weaknesses
 ~~~~~~~~~~
 
-* For a frame without keypoints the RTL sets ``STATUS.matching`` for two
-  core cycles between the frame's end and RANSAC (seen in a build of the
-  bench with an internal probe, outside the repository). The interface does
-  not say whether it may. The poll in ``overrun`` reads ``STATUS`` only twice
-  in that time and passes because neither read falls in those two cycles.
-  A change of timing alone can make it fail, and ``overrun`` keeps the rated
-  pixel clock for that reason. The interface should state the rule, or the
-  check should allow a pulse of a few cycles.
+* Releases 1.0 and 1.1 set ``STATUS.matching`` for two core cycles after the
+  end of a frame without keypoints (the interface's Errata). Their bench's
+  poll in ``overrun`` passes by the phase of its two reads; release 1.2's
+  bench covers every cycle and fails on them. Its aim assumes that a read
+  samples ``STATUS`` at the fourth core edge after its request, which the
+  RTL gives and the interface does not state; every read checks its own
+  response time against that model, so a wrong model fails the run rather
+  than passing it.
 * The reads across registration reach the state in which a table read
   waits while matching starts only when a read's decode falls in the core
   cycle in which matching starts. This happens by the phase of the clocks,
@@ -1131,23 +1150,30 @@ Weaknesses
   repository: one frame each of ``draws``, ``degenerate`` and ``overrun``
   catches it. ``core_registers.v:240`` (a table read waiting for a detector
   write) and ``:204`` stay uncovered.
-* When ``hresetn`` cuts a core access and is released within a few core
-  clock periods, and the core clock is slow, the core can acknowledge the
-  cut request after the bus side's four settling cycles. The first access
-  after the reset then takes that response as its own. This was seen in a
-  simulation of the bus slave and the core registers outside the
-  repository, with ``hclk`` at 20 ns: a read of an unmapped core address is
-  cut by an ``hresetn`` pulse of one ``hclk`` cycle, and a read of
-  ``RANSAC_SEED`` follows in the first cycle after the release. With
-  ``clk`` at 100 ns (the ``bus`` run's slow clock) the read of
-  ``RANSAC_SEED`` got ERROR and data 0 when the pulse came 370 to 520 ns
-  into the cut access's data phase, and likewise at 50 and 37.5 ns, but not
-  at 25 or 12.5 ns. The interface says that such an access is served at any
-  clock ratio, and it gives no least length for ``hresetn``. The RTL is
-  frozen, and no run checks this case.
+* Releases 1.0 and 1.1 give the first core access after a short ``hresetn``
+  the response of the access that the reset cut when ``clk`` is slow (the
+  interface's Errata). Release 1.2's bench fails on them at 125, 100 and
+  50 ns and with the stretched period; at this bench's clock phases 37.5,
+  25 and 12.5 ns pass on release 1.1, while an earlier version of the check
+  failed at 37.5 ns too. The free-clock proof covers every ratio.
+* The proofs of release 1.2 (``tests/errata``) hold with the core reset once
+  at power-up. With ``rst_n`` free as well, the stale-response proof and the
+  free-clock ``core_error`` proof fail on both releases: a core reset while
+  ``hclk`` is stopped for the core's start-up, a request raised on the bus
+  side's old view of ``core_up`` while it is still in the first stage of the
+  core's request synchroniser, and a core clock that then falls behind
+  ``hclk`` let the core take two requests as one. This lies outside the
+  ``hresetn`` rule and no bench run reaches it; whether it can happen at
+  fixed clock ratios was not settled (a bounded search gave no verdict in
+  15 minutes). It stays listed for a later release.
+* The proofs take the synchronisers as ideal flops, and liveness (that the
+  first access after ``hresetn`` is served) is not proved; the bench checks
+  it at each clock setting.
 * The mutant proofs of ``core_registers.v:236`` and ``matcher.v:71`` take
   the readers' timing and the matcher's passes from written arguments, and
   the proof of ``ahb_slave.v:168`` covers clock pairs up to 7:1 and the
-  rated pair. ``make mutant-proof`` (in CI) runs all four proofs and
+  rated pair on releases 1.0 and 1.1. On release 1.2's RTL it holds with
+  free clocks (``tests/errata/core_error_free.py``, core reset at power-up
+  only). ``make mutant-proof`` (in CI) runs all four proofs and
   requires each failing variant to end as a failed proof (exit 1), so an
   error of a script (exit 2) fails it.

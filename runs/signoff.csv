@@ -27,6 +27,20 @@ genoa_lre_eco,setup_slack_ns,0.539302
 genoa_lre_eco,synth_cells,23258
 genoa_lre_eco,timed_endpoints,34180
 genoa_lre_eco,wire_length_um,2.15222e+06
+genoa_lre_metal,bench_post_match_cycles,8762
+genoa_lre_metal,cell_area_um2,464091
+genoa_lre_metal,core_area_um2,5.75752e+06
+genoa_lre_metal,die_area_um2,5.86161e+06
+genoa_lre_metal,excepted_endpoints,3443
+genoa_lre_metal,exceptions,21
+genoa_lre_metal,hold_slack_ns,0.097246
+genoa_lre_metal,max_delays_ns,12.5
+genoa_lre_metal,period_ns,12.5
+genoa_lre_metal,power_mw,116.338
+genoa_lre_metal,setup_slack_ns,0.539403
+genoa_lre_metal,synth_cells,23214
+genoa_lre_metal,timed_endpoints,34158
+genoa_lre_metal,wire_length_um,2.16873e+06
 genoa_lre_spares,bench_post_match_cycles,8762
 genoa_lre_spares,cell_area_um2,464091
 genoa_lre_spares,core_area_um2,5.75752e+06
