@@ -215,3 +215,9 @@ errata-bench:
 	  | grep -c 'hresetn cut a core\|STATUS.matching is set' | grep -qv '^0$$' \
 	  || { echo "errata bench: the failures are not the errata checks"; exit 1; }
 	grep -h 'BENCH FAIL' build/signoff/errata_bench/bench/run.test=reset_bus.log build/signoff/errata_bench/bench/run.test=overrun.log | cut -c1-220
+
+# the released layout's picture in the README
+.PHONY: metal-picture
+metal-picture: $(METAL_LAYOUT)/final.odb
+	LAYOUT_DIR=$(abspath $(METAL_LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit flow/$(TOP)/picture.tcl
+	cp $(METAL_LAYOUT)/pictures/final.png doc/layout.png
