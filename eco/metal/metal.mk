@@ -134,7 +134,8 @@ metal-checks: $(METAL_GDS) metal-sources metal-clock-report
 	$(PYTHON_EXE) scripts/region_compare.py compare --gds $(SPARE_GDS) --ref $(METAL_REGIONS)
 	$(PYTHON_EXE) scripts/region_compare.py compare --gds $(METAL_GDS) --ref $(METAL_REGIONS) --against-gds $(SPARE_GDS)
 	$(PYTHON_EXE) scripts/region_compare.py layers --gds $(METAL_GDS) --against-gds $(SPARE_GDS) \
-	  | tee $(METAL_LAYOUT)/changed_layers.txt
+	  > $(METAL_LAYOUT)/changed_layers.txt || { cat $(METAL_LAYOUT)/changed_layers.txt; exit 1; }
+	cat $(METAL_LAYOUT)/changed_layers.txt
 	python3 scripts/metal_check.py spares --start $(SPARE_DEF) --final $(METAL_DEF) \
 	  --connections $(METAL_LAYOUT)/map/connections.tsv --table $(METAL_LAYOUT)/map/used_spares.csv
 	python3 scripts/eco_check.py banned --def $(METAL_DEF) --banned $(KIT)/banned.txt
