@@ -12,7 +12,9 @@ delivered three times:
 * Run 11 is release 1.0, the same layout after the ECO for the late kit
   update, with its views written on the updated kit (*Late kit update*).
 * Run 12 is release 1.1, which is release 1.0 with spare cells added and
-  nothing else changed (*Release 1.1*). This is the delivery to integrate.
+  nothing else changed (*Release 1.1*).
+* Run 14 is release 1.2, release 1.1 with two errata fixed in metal alone
+  (*Release 1.2*). This is the delivery to integrate.
 
 Each table names the run that made its figures. Figures read from the views
 and the layout reports come from the hand-off of each run, and figures that
@@ -1427,3 +1429,62 @@ only on the released layout.
    * - ``KIT``
      - folder of the updated kit, as for the ECO
      - ``build/kit``
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the two errata of *Genoa-LRE interface*,
+section *Errata*, fixed by a change of the masks mcon, met1, via, met2,
+via2, met3, via3 and met4 and of the met1 to met4 fill. Every other mask
+is that of release 1.1, so release 1.2 is made from release 1.1's base
+masks and eight new metal and via masks. Run 14 delivers it with the views
+of *Hand-off files*, written on the updated kit, and the files below. The
+logic of the fix is in *Genoa-LRE specification*, section *Release 1.2:
+metal-only fix*.
+
+The block's ports, pins, pin order, outline, SRAMs and feed points are
+those of release 1.1, and no cell is added, removed, moved or resized. The
+change does not reach a port, so the port arcs, budgets and the abstract's
+pins are those of release 1.1. The ``clk`` tree is untouched and no spare
+flop is used: insertion delay 3.846 ns and skew 0.469 ns at ss, as in run 12.
+
+Software sees two changes, both in the interface: after ``hresetn`` a core
+access never takes another's response, and ``STATUS.matching`` stays 0 for
+a frame without keypoints. The workarounds of the errata table are no
+longer needed on release 1.2 and do no harm there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in the hand-off folder
+     - contents, run 14
+   * - ``used_spares.csv``
+     - each spare that the fix uses (instance, cell, group, function, the
+       RTL signal it implements, place), 10 gates in groups 101 and 053, and
+       the tie cells whose high output now holds 11 reset pins inactive
+   * - ``spares_left.csv``
+     - the spares left in each group; groups 053 and 101 have lost six and
+       four of their 17, the other 118 groups are whole
+   * - ``changed_nets.txt``
+     - each net whose pins differ from release 1.1, with its pins
+   * - ``changed_layers.txt``
+     - the layers whose merged regions differ between the release 1.2 and
+       release 1.1 GDS: mcon, met1, via, met2, via2, met3, via3, met4 and
+       the fill of met2, met3 and met4
+   * - ``errata.rst``
+     - the errata table of the interface
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is built from the routed database of release 1.1, which make
+rebuilds as in *Rebuilding release 1.1*. ``make metal`` makes the patched
+copy of the sources under ``build/genoa_lre_metal/src``, synthesises it and
+runs the stages ``before``, ``map``, ``connect``, ``route``, ``antenna``,
+``repair`` and ``final``, each saving a database, then the GDS. ``make
+metal-checks`` runs the project's checks of the release, ``make
+metal-handoff`` writes the views and files above, and ``make signoff-metal``
+runs these, the errata proofs and bench checks, the scan shift and the
+four-state check of the copy, then the sign-off of
+``signoff/genoa_lre_metal.toml``. ``make signoff`` signs off the frozen
+design and releases 1.0, 1.1 and 1.2 in that order.

@@ -131,3 +131,24 @@ linked in the first column.
      - 0
      - 0
      - 36,424 without the 2,280 spares and tie cells (sign-off 38,704)
+   * - :doc:`13_metal_trial`
+     - 16 lanes, updated kit, release 1.2 patch
+     - metal-only stages on run 12's database to GDS; whole sign-off without
+       ``--release``, SIGNOFF FAIL (bench ``reset_bus``, ``frozen`` li1,
+       record), mended
+     - +0.284 (flow), +0.539 (sign-off)
+     - 0
+     - +0.117 (flow), +0.097 (sign-off)
+     - 0
+     - 0
+     - as run 12; no cell added, removed, moved or resized
+   * - :doc:`14_release_1_2`
+     - 16 lanes, updated kit, release 1.2 patch
+     - clean-checkout ``make signoff`` of all four layouts with
+       ``--release``, SIGNOFF PASS on each
+     - +0.284 (flow), +0.539 (sign-off)
+     - 0
+     - +0.117 (flow), +0.097 (sign-off)
+     - 0
+     - 0
+     - as run 12; no cell added, removed, moved or resized
