@@ -41,7 +41,7 @@ endef
 
 # before: the rebuilt release 1.1 must match its committed fingerprint, or
 # nothing else runs
-$(METAL_LAYOUT)/before.inputs: $(METAL_START) FORCE
+$(METAL_LAYOUT)/before.inputs: $(METAL_START) $(SPARE_GDS) FORCE
 	@scripts/stamp $@ $(METAL_START) $(SPARE_DEF) $(SPARE_GDS) $(SPARE_FINGERPRINT) $(METAL_COMMON) eco/before.tcl
 
 $(METAL_LAYOUT)/before.odb: $(METAL_LAYOUT)/before.inputs
