@@ -84,6 +84,18 @@ def inside_macro(x, y, macros, margin):
     return any(x0 - margin < x < x1 + margin and y0 - margin < y < y1 + margin for _, x0, y0, x1, y1 in macros)
 
 
+def outside_macros(point, macros, margin):
+    """The point moved to the nearest edge of the macro it lies in or beside,
+    for a cell in a narrow channel next to a macro."""
+    x, y = point
+    for _, x0, y0, x1, y1 in macros:
+        if x0 - margin < x < x1 + margin and y0 - margin < y < y1 + margin:
+            moves = [(x0 - margin - x, 0.0), (x1 + margin - x, 0.0), (0.0, y0 - margin - y), (0.0, y1 + margin - y)]
+            dx, dy = min(moves, key=lambda move: abs(move[0]) + abs(move[1]))
+            x, y = x + dx, y + dy
+    return (x, y)
+
+
 def regions(core, macros):
     middle = (core[1] + core[3]) / 2
     south = [m for m in macros if (m[2] + m[4]) / 2 < middle]
@@ -183,6 +195,8 @@ def plan(core, cells, macros):
         centre = (sum(u for u, _ in near) / len(near), sum(v for _, v in near) / len(near))
         if math.hypot(centre[0] - x, centre[1] - y) > PLAN_REACH or inside_macro(*centre, macros, 5.0):
             centre = (x, y)
+        if inside_macro(*centre, macros, 5.0):
+            centre = outside_macros(centre, macros, 5.5)
         groups.append((centre, "gap"))
         left = uncovered()
 

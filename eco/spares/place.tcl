@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. .. flow genoa_lre setup.tcl]
 source $flow_root/eco/kit.tcl
 source $flow_root/flow/lib/flow.tcl
 source $flow_root/eco/common.tcl
+source $flow_root/eco/spares/groups.tcl
 
 # a group's cells start as a block of four rows at the planned point; the
 # legaliser then finds free sites for them among the locked cells
@@ -14,38 +15,8 @@ set block [ord::get_db_block]
 set start_cells [cell_snapshot]
 
 # mix and plan
-set mix {}
-set in [open $flow_root/eco/spares/mix.txt]
-foreach line [split [read $in] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string match #* $line]} {
-    continue
-  }
-  lassign $line cell count
-  set master $cell_prefix$cell
-  if {[odb::dbDatabase_findMaster [ord::get_db] $master] eq "NULL"} {
-    error "spare mix: no cell $master"
-  }
-  if {$master in $banned_cells} {
-    error "spare mix: $cell is banned in the updated kit"
-  }
-  lappend mix $cell $count
-}
-close $in
-
-set groups {}
-set in [open $::env(SPARE_PLAN)]
-foreach line [split [read $in] \n] {
-  if {$line eq "" || [string match #* $line]} {
-    continue
-  }
-  lassign $line group x y region
-  lappend groups $group $x $y $region
-}
-close $in
-if {[llength $groups] == 0} {
-  error "spare plan $::env(SPARE_PLAN) holds no group"
-}
+set mix [read_spare_mix $flow_root/eco/spares/mix.txt]
+set groups [read_spare_plan $::env(SPARE_PLAN)]
 
 # fill cells give their sites back; the final stage fills again
 set fills 0
@@ -81,11 +52,6 @@ proc core_leaf {net} {
     }
   }
   return 0
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 set checked [dict create]
@@ -142,55 +108,6 @@ foreach choice [lsort -real -decreasing -index 1 $choices] {
   lassign $candidate name distance sink_x sink_y
   dict set taken $name $group
   dict set flop_places $group [list $name $sink_x $sink_y $distance]
-}
-
-# cells of a block of rows around a point, from the left
-proc place_block {members x y rows} {
-  set row_height 2.72
-  set total 0
-  foreach inst $members {
-    set total [expr {$total + [microns [[$inst getMaster] getWidth]]}]
-  }
-  set row_width [expr {$total / $rows + 4.0}]
-  set left [expr {$x - $row_width / 2}]
-  set cursor $left
-  set row 0
-  foreach inst $members {
-    set width [microns [[$inst getMaster] getWidth]]
-    if {$cursor + $width > $left + $row_width} {
-      set cursor $left
-      incr row
-    }
-    $inst setLocation [dbu $cursor] [dbu [expr {$y + ($row - $rows / 2.0) * $row_height}]]
-    $inst setOrient R0
-    $inst setPlacementStatus PLACED
-    set cursor [expr {$cursor + $width + 0.46}]
-  }
-}
-
-proc tie_inputs {inst low high} {
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
-      continue
-    }
-    switch [$mterm getName] {
-      CLK {}
-      RESET_B {$iterm connect $high}
-      default {$iterm connect $low}
-    }
-  }
-}
-
-proc tie_cell {name} {
-  global cell_prefix
-  set block [ord::get_db_block]
-  set tie [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] ${cell_prefix}conb_1] $name]
-  set low [odb::dbNet_create $block ${name}_lo]
-  set high [odb::dbNet_create $block ${name}_hi]
-  [$tie findITerm LO] connect $low
-  [$tie findITerm HI] connect $high
-  return [list $tie $low $high]
 }
 
 # groups: the logic cells with their tie cell at the planned point, the flop

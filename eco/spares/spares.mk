@@ -1,7 +1,7 @@
 SPARE_LAYOUT ?= $(BUILD)_spares/layout
 SPARE_START := $(ECO_LAYOUT)/final.odb
 SPARE_PLAN := $(SPARE_LAYOUT)/plan.txt
-SPARE_COMMON := $(ECO_COMMON) eco/spares/mix.txt
+SPARE_COMMON := $(ECO_COMMON) eco/spares/mix.txt eco/spares/groups.tcl
 SPARE_ENV = LAYOUT_DIR=$(abspath $(SPARE_LAYOUT)) KIT_DIR=$(abspath $(KIT_DIR)) SDC=$(abspath $(SDC_FLOW)) \
   ECO_START_DB=$(abspath $(SPARE_START)) SPARE_PLAN=$(abspath $(SPARE_PLAN))
 
