@@ -177,6 +177,25 @@ errata-proof: $(METAL_DESIGN)
 	python3 tests/errata/core_error_free.py --rtl $(METAL_SRC)/rtl
 	python3 tests/errata/core_error_free.py --rtl $(METAL_SRC)/rtl --fault; test $$? -eq 1 \
 	  || { echo "core_error_free: the faulty variant did not fail the proof"; exit 1; }
+	$(MAKE) power-up-proof
+
+# the power-up rule on the copy: hclk runs at least three cycles while rst_n
+# is low. Each line holds, or must fail (exit 1, not an error)
+POWER_UP_HOLDS := "--case stopped" "--case rule" "--case rule --check start-up" "--case rule --fault" \
+  "--case stopped --cover" "--case rule --cover" "--case stopped --fault --cover" "--case rule --check events" \
+  "--case rule --cycles 2 --check events" "--case rule --cycles 1 --check events" \
+  "--case stopped --check events --hresetn-edges 1"
+POWER_UP_FAILS := "--case stopped --check start-up" "--case rule --cycles 2 --check start-up" "--case stopped --fault" \
+  "--case rule --cycles 2 --fault" "--case stopped --check events"
+
+.PHONY: power-up-proof
+power-up-proof: $(METAL_DESIGN)
+	for case in $(POWER_UP_HOLDS); do \
+	  python3 tests/errata/power_up.py --rtl $(METAL_SRC)/rtl $$case || { echo "power_up $$case: did not hold"; exit 1; }; \
+	done
+	for case in $(POWER_UP_FAILS); do \
+	  python3 tests/errata/power_up.py --rtl $(METAL_SRC)/rtl $$case; test $$? -eq 1 || { echo "power_up $$case: did not fail"; exit 1; }; \
+	done
 
 # bad inputs of the own checks, without a routed layout
 metal-check-test:
