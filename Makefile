@@ -174,11 +174,12 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # every check of the sign-off command on each layout of the chain (frozen,
-# release 1.0 ECO, release 1.1 spares), each after the project's own scripts
+# release 1.0 ECO, release 1.1 spares, release 1.2 metal fix, release 2.0
+# compact derivative), each after the project's own scripts
 # and on its own kit. SIGNOFF_FLAGS takes the command's --record and --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-frozen signoff-eco signoff-spares signoff-metal
+signoff: signoff-frozen signoff-eco signoff-spares signoff-metal signoff-compact
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -248,6 +249,7 @@ SPARE_HANDOFF := $(SPARE_LAYOUT)/handoff
 SPARE_FINGERPRINT := eco/spares/release_1_1.json
 
 include eco/metal/metal.mk
+include flow/genoa_lre_compact/compact.mk
 
 spares-checks: $(SPARE_GDS) $(KIT)/kit.txt
 	python3 scripts/spare_check.py count --def $(SPARE_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
@@ -292,7 +294,8 @@ metal-function: $(METAL_DESIGN)
 
 # continuous integration
 test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test spare-check-test mutant-proof \
-  metal-sources metal-function errata-proof metal-check-test
+  metal-sources metal-function errata-proof metal-check-test \
+  compact-place compact-check-floorplan compact-early compact-check-test
 
 clean:
 	rm -rf $(BUILD)

@@ -143,8 +143,9 @@ def hex_lattice(box, reach):
     return best
 
 
-def line_points(box, reach):
-    """Points along a channel so that its whole box lies within reach of one."""
+def line_points(box, reach, upright=False):
+    """Points along a channel so that its whole box lies within reach of one;
+    an upright channel gets them too where upright is set."""
     x0, y0, x1, y1 = box
     width, height = x1 - x0, y1 - y0
     if width >= height:
@@ -152,6 +153,11 @@ def line_points(box, reach):
         count = max(1, math.ceil(width / (2 * half)))
         step = width / count
         return [(x0 + step * (index + 0.5), (y0 + y1) / 2) for index in range(count)]
+    if upright:
+        half = math.sqrt(max(reach ** 2 - (width / 2) ** 2, (reach / 2) ** 2))
+        count = max(1, math.ceil(height / (2 * half)))
+        step = height / count
+        return [((x0 + x1) / 2, y0 + step * (index + 0.5)) for index in range(count)]
     return [((x0 + x1) / 2, (y0 + y1) / 2)]
 
 
@@ -162,7 +168,7 @@ def clamp(point, box, macros, margin):
     return (x, y)
 
 
-def plan(core, cells, macros):
+def plan(core, cells, macros, upright_channels=False):
     band, edges, channels = regions(core, macros)
     groups = []
     for point in hex_lattice(band, PLAN_REACH):
@@ -172,7 +178,8 @@ def plan(core, cells, macros):
             groups.append((clamp(point, box, macros, 15.0), name))
     for name, box in channels:
         margin = min(15.0, (box[2] - box[0]) / 2)
-        groups.append((clamp(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), box, macros, margin), name))
+        for point in line_points(box, PLAN_REACH, upright_channels):
+            groups.append((clamp(point, box, macros, margin), name))
 
     for module, pattern in DENSE_MODULES:
         members = [(x, y) for name, x, y in cells if re.match(pattern, name)]
@@ -210,10 +217,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed release 1.0 DEF")
     parser.add_argument("--out", required=True, help="plan: group, x and y in um, region")
+    parser.add_argument("--upright-channels", action="store_true",
+                        help="points along the channels between macros too, for cells that repair adds there later")
     args = parser.parse_args()
 
     core, cells, macros = read_def(args.def_file, read_sizes())
-    groups = plan(core, cells, macros)
+    groups = plan(core, cells, macros, args.upright_channels)
     with open(args.out, "w") as handle:
         handle.write("# group x_um y_um region, from %s by scripts/spare_plan.py\n" % os.path.basename(args.def_file))
         for index, ((x, y), region) in enumerate(groups):

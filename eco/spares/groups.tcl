@@ -42,6 +42,32 @@ proc read_spare_plan {file} {
   return $groups
 }
 
+# free-running leaf nets of the core clock: nets with flop sinks that the
+# clock reaches through buffers alone, with no clock gate between
+proc core_leaf {net} {
+  global tree_clock
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $tree_clock} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]

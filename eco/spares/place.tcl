@@ -28,32 +28,6 @@ foreach inst [$block getInsts] {
 }
 puts "removed $fills fill cells"
 
-# free-running leaf nets of the core clock: nets with flop sinks that the
-# clock reaches through buffers alone, with no clock gate between
-proc core_leaf {net} {
-  global tree_clock
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $tree_clock} {
-        return 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {![regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
-  return 0
-}
-
 set checked [dict create]
 set leaves [dict create]
 foreach inst [$block getInsts] {
