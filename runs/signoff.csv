@@ -13,6 +13,20 @@ genoa_lre,setup_slack_ns,0.810001
 genoa_lre,synth_cells,23258
 genoa_lre,timed_endpoints,34180
 genoa_lre,wire_length_um,2.16295e+06
+genoa_lre_compact,bench_post_match_cycles,8762
+genoa_lre_compact,cell_area_um2,475336
+genoa_lre_compact,core_area_um2,4.49444e+06
+genoa_lre_compact,die_area_um2,4.5906e+06
+genoa_lre_compact,excepted_endpoints,3443
+genoa_lre_compact,exceptions,21
+genoa_lre_compact,hold_slack_ns,0.024914
+genoa_lre_compact,max_delays_ns,12.5
+genoa_lre_compact,period_ns,12.5
+genoa_lre_compact,power_mw,118.354
+genoa_lre_compact,setup_slack_ns,0.398799
+genoa_lre_compact,synth_cells,23052
+genoa_lre_compact,timed_endpoints,34310
+genoa_lre_compact,wire_length_um,2.08765e+06
 genoa_lre_eco,bench_post_match_cycles,8762
 genoa_lre_eco,cell_area_um2,441570
 genoa_lre_eco,core_area_um2,5.75752e+06

@@ -147,7 +147,7 @@ compact-check-test: $(LAYOUT)/place.odb
 	python3 scripts/check_floorplan.py --settings $(COMPACT_FLOW)/setup.tcl --only die,utilisation,macros \
 	  --def $(LAYOUT)/place.def > $(COMPACT)/floorplan_bad.log; \
 	  test $$? -eq 1 || { cat $(COMPACT)/floorplan_bad.log; echo "floorplan check: the 3:2 layout passed the 2:1 outline"; exit 1; }
-	grep -q 'FAIL.*die' $(COMPACT)/floorplan_bad.log
+	grep -q '^die  *FAIL' $(COMPACT)/floorplan_bad.log && grep -q '^utilisation  *FAIL' $(COMPACT)/floorplan_bad.log
 	python3 tests/clock/run.py
 
 compact-handoff: $(COMPACT_GDS) compact-checks
