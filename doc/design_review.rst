@@ -397,3 +397,92 @@ comparison and the ``[frozen]`` settings against the release 1.1 layout.
        frame end to RANSAC start.
      - the bench's ``STATUS`` check, failing on release 1.1; the proof
        ``tests/errata/status_matching.py``; passing (run 14)
+
+Sixth review: release 2.0, a compact derivative
+-----------------------------------------------
+
+The plan for release 2.0 (release 1.2's function in a 2:1 die of at most
+4.60 mm2, built anew from synthesis on the updated kit) was checked by
+reading it against the requirements, the floorplan, clock tree and spare
+sections of this specification, the run records of releases 1.1 and 1.2, the
+clock tree settings, the locked limits and the sign-off command's rules on
+locks and ``[frozen]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, status
+   * - P1
+     - The derivative's outline had no locked limit. A die of 4.60 mm2 is
+       21% under the 46% outline's locked goal (5,855,000 to 5,868,000 um2),
+       so its configuration could not include the released limits, and a
+       configuration without locked limits of its own would be judged on
+       limits that the project writes, clocks, port budgets and IR drop
+       among them.
+     - high
+     - The derivative's limits are locked in their own file: the released
+       limits with a die-area goal of at most 4,600,000 um2 in place of the
+       46% outline's. Releases 1.0 to 1.2 keep the 46% goal.
+     - the lock check and the ``--release`` sign-off of
+       ``genoa_lre_compact`` in ``make signoff``; passing (run 16)
+   * - P2
+     - A spare flop pair placed inside its group becomes a clock leaf of its
+       own. The tree clusters at most 32 sinks within 100 um, and the
+       free-running sinks stand a median 470 um from release 1.1's groups,
+       so about 100 new leaves and branches into the edge channels would
+       appear; release 1.1's trial of that added about 100 mm of clock wire
+       and missed hold at ff by 0.153 ns.
+     - medium
+     - Each pair stands beside the free-running core sink nearest its
+       group, placed before the tree so that it joins that sink's cluster;
+       a spare flop that the tree builder still leaves on a leaf without a
+       core flop is moved to the nearest core leaf, and the emptied leaf
+       buffer goes. The tree trial on the first placed netlist includes the
+       spares.
+     - the spare check's ``flops`` item (every spare flop on a free-running
+       leaf that clocks a core flop); the project's clock report of release
+       2.0 against the 3.9 ns aim; the sign-off's clock slew; passing
+       (run 16)
+   * - P3
+     - The chip's IR budget breaks. The chip's grid was planned for the
+       block's 0.386% (6.94 mV), leaving 1.61% to the top. A die about
+       1,520 um tall at the released met5 pitch has about 55 straps a net
+       instead of 71, each carrying about 30% more current, so the block's
+       drop rises to about 0.5% and the sum passes 2%. The supply ports are
+       outside ``[frozen]``, so no check would see the changed feed points.
+     - medium
+     - The met5 pitch falls from 27.2 to 20.4 um, so that each net has 73
+       straps across the shorter core, against 71 in release 1.2, and no
+       strap carries more current than there. The hand-off lists the new
+       feed points and the integration notes give the block's share.
+     - the IR item of release 2.0's sign-off, at most 0.39% on each rail;
+       the feed-point list of the 2.0 hand-off; passing (run 16)
+   * - P4
+     - The request register and request fields of release 1.2's bus slave
+       have no reset, and the request is cleared at power-up only while
+       ``hclk`` runs and ``rst_n`` is low. The plan took it that a request
+       powering up at 1 with ``hclk`` stopped through the core's reset makes
+       the core serve an access that no master made.
+     - medium
+     - The power-up rule (at least three ``hclk`` cycles while ``rst_n`` is
+       low) is stated in the interface's resets section and the integration
+       notes, and the errata table lists the case for releases 1.2 and 2.0
+       with the rule as the workaround. The function of 2.0 stays release
+       1.2's.
+     - ``tests/errata/power_up.py`` on the release 1.2 RTL
+       (``make power-up-proof``): no access that no master made is served,
+       with or without the rule, because the core holds ``core_up`` low
+       while it sees a request; with ``hclk`` stopped ``core_up`` rises late
+       and, with ``hresetn`` released on the first ``hclk`` edge, an
+       ``IRQ_STATUS`` event bit is set with no core event (both fail, as
+       required); with the rule both hold. A variant without the core's
+       hold-off shows the spurious access. Passing (run 16)
+
+The review's figures for P4 were corrected by the proofs: breaking the
+power-up rule costs a late ``core_up`` and a false interrupt bit, not a
+spurious access. The rule and the errata entry stand as planned.

@@ -404,12 +404,21 @@ Resets
      - a transfer in the first ``hclk`` cycle after ``hresetn`` rises is
        served, with wait states if it reaches the core
 
+From release 1.2 on, the bus slave's request register and request fields
+and the synchronisers between the bus side and the core have no reset. They
+are brought to a known state at power-up while ``rst_n`` is low, so ``hclk``
+must run for at least three cycles while ``rst_n`` is low after power-up.
+The errata table gives what happens when it does not.
+
 Errata
 ------
 
 Releases 1.0 and 1.1 carry two errata that release 1.2 fixes in metal. The
 figures come from a simulation of the bus slave and core registers and from
 the bench checks that release 1.2 adds, each of which fails on release 1.1.
+Releases 1.2 and 2.0 carry a third, at power-up, that the model-checker
+proofs of the power-up rule show (``tests/errata/power_up.py``); a fix in
+the RTL is left to a later functional release.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +447,21 @@ the bench checks that release 1.2 adds, each of which fails on release 1.1.
      - take a frame as matched only when ``LAST_FRAME.K`` of its result is
        not 0
      - 1.2
+   * - power-up with ``hclk`` stopped during the core's reset
+     - ``BUS_STATUS.core_up`` rises late, and core accesses end with ERROR
+       until ``hclk`` has run three cycles and the core has seen the
+       powered-up request fall; if ``hresetn`` is released on the first
+       ``hclk`` edge, ``IRQ_STATUS.result``, ``frame_skipped`` or
+       ``result_dropped`` can be set with no core event. No core access that
+       no master made is served: the core holds ``core_up`` low while it sees
+       a request
+     - ``hclk`` starts only after ``rst_n`` has risen at power-up; releases
+       1.2 and 2.0
+     - run ``hclk`` for at least three cycles while ``rst_n`` is low at
+       power-up; where that cannot be arranged, write 1 to every
+       ``IRQ_STATUS`` bit once ``BUS_STATUS.core_up`` reads 1, before
+       enabling interrupts
+     - open
 
 Scan
 ----

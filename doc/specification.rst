@@ -968,3 +968,139 @@ that ``signoff-metal`` names), each seen to fail on a bad input in CI:
 * the released sources as release 1.1 was built from them;
 * the scan check and shift simulation, the four-state reset check on the
   copy's RTL, and the clock report at ss.
+
+Release 2.0: compact derivative
+-------------------------------
+
+Release 2.0 is release 1.2's function in a 2:1 die of 4.59 mm2, 22% smaller
+than the 5.86 mm2 of releases 1.0 to 1.2. It is a second part beside the
+released block, implemented anew from synthesis on the updated kit, and
+releases 1.0 to 1.2 keep their outline and rebuild unchanged. The RTL and
+the testbench are release 1.2's patched copy, with ``LANES`` = 16, and no
+further patch was needed.
+
+Kit and flow
+~~~~~~~~~~~~
+
+Synthesis reads the updated kit's slow-corner Liberty, in which the banned
+cells are marked dont_use, and every layout stage reads the updated kit's
+Liberty, layer values and extraction rules (*Late kit update*). There is no
+ECO step. The layout runs the frozen design's stage scripts unchanged: each
+is linked from ``flow/genoa_lre_compact``, so that it reads that folder's
+settings, which source the frozen settings and the updated kit and then set
+what differs. Two stages are the derivative's own. The spare groups are
+placed inside the placement stage, after the scan chains are stitched and
+before legalisation and repair (``spares.tcl``), and after the tree a spare
+flop that the tree builder left on a leaf without a core flop is moved to
+the nearest core leaf (``spare_leaves.tcl``).
+
+Outline
+~~~~~~~
+
+The 46% outline of the frozen design was set by the utilisation rule. In
+release 1.2 the band between the macro rows is 878 um tall and about 19%
+full, so the band is where area is recovered, while the macros (2.17 mm2)
+and their rows keep their size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 3,030.02 x 1,515.04 um, 4,590,601 um2, aspect 2.000
+   * - core
+     - 3,009.78 x 1,493.28 um (6,543 sites by 549 rows), 4,494,444 um2
+   * - netlist cells at 1.40 times their synthesised area
+     - 418,965 um2
+   * - taps
+     - 37,507 um2
+   * - macros
+     - 2,170,141 um2
+   * - share of the core at the floorplan, without spares
+     - 58.5%
+   * - utilisation after routing, with spares, ties and taps
+     - 59.8%
+
+The core is the largest 2:1 rectangle on the site and row grid whose die
+stays under 4.60 mm2: 550 rows would make the die 4.61 mm2. The cells,
+counted as for release 1.1, then fill about 60% of it, the figure that the
+plan gave. The outline was fixed at the first full pass and did not change.
+
+Floorplan
+~~~~~~~~~
+
+The rows of five macros keep their data-flow order and orientation, the
+80 um edge channels and the 60 um gaps. The core is 65.8 um wider than the
+released one, and the two side channels take it (120.1 and 119.6 um against
+87.4 um). The band between the line-buffer rows is 415.8 um tall, and 473 to
+492 um under the keypoint and map columns.
+
+The floorplan was judged at global route before timing was tuned (run 15).
+Widening the gap between the keypoint and map columns, by up to 40 um taken
+from the west side channel or from both, moved the overflow into the band
+at that gap's mouth (9 to 16 tracks over), and narrowing the east side
+channel to 80 um put it at the band's east corners, where the map's port 0
+turns into the east channel. With the released gaps the remaining overflow
+came from two causes, each fixed:
+
+- The density screen over the keypoint and map columns holds 60%, not 70%,
+  so that the matcher lanes spread west along the band (the band is half as
+  tall). The fullest 50 um bin of the band there is 57% after routing.
+- The 155 east pins stand two met3 tracks apart (1.36 um), so that they span
+  210 um around the band's centre line instead of the band's full height.
+
+Pins keep the edges and the order of release 1.2, with the clock pin at the
+south-west corner, so the chip connects the derivative as it does release
+1.2.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has the structure of release 1.0: trunk up the west channel, spine
+along the band's centre line on met3, ribs on met4. Two settings differ:
+
+- The balance loop delays a tap only where it ends 0.37 ns before the
+  latest sink, the delay of its buffer at the slow corner. With the released
+  0.2 ns step the buffered taps overtook the latest one round after round,
+  and the tree rose from 3.81 to 3.94 ns on global routes in ten rounds.
+- Clock gates are copied for every 32 sinks, not 64. In the lower band a
+  copy of 64 spread its sinks far enough that the tree builder put four
+  buffer levels below the detector's gate, the latest branch at 3.92 ns.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's with the met5 pitch at 20.4 um instead of 27.2 um.
+Each net then has 73 straps across the shorter core, against 71 in release
+1.2, so that no strap carries more current than there and the block's share
+of the chip's 2% stays at release 1.2's. The straps are fed at both ends, 146
+feed points a net.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spare groups have release 1.1's mix, 99 groups with every logic cell
+within 150 um of one. They are planned on the legalised placement, with
+points along the length of the channels between macros as well, because the
+repairs after placement add buffers there that the plan cannot see. Each
+flop pair stands beside the free-running core sink nearest its group, one
+pair to a sink, so that it joins that sink's leaf cluster. The tree builder
+left one of 198 spare flops on a leaf of its own, and ``spare_leaves.tcl``
+moved it to the core leaf 5 um away. The scan chains are release 1.2's
+eight chains of 753 flops with four lockup latches, stitched by location,
+and the spare flops are in no chain.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/genoa_lre_compact.toml`` includes the derivative's locked limits
+and the common settings, with the updated kit's corners, the derivative's
+own synthesis netlist and ``[frozen]`` on release 1.2's final layout keeping
+ports and pin order. The project's checks of the derivative (``make
+compact-checks`` and the targets that ``make signoff-compact`` runs) are the
+floorplan and scan check with the derivative's settings, the spare checks,
+a banned-cell check of every stage's DEF, the clock report against a 3.9 ns
+aim and a 0.7 ns skew, the scan shift and the four-state check of the copy.
+``make compact-check-test`` shows the floorplan check failing on the frozen
+placement and the clock aim failing on reports past it.
