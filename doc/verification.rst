@@ -1177,3 +1177,51 @@ Weaknesses
   only). ``make mutant-proof`` (in CI) runs all four proofs and
   requires each failing variant to end as a failed proof (exit 1), so an
   error of a script (exit 2) fails it.
+* The power-up proofs (``tests/errata/power_up.py``, ``make
+  power-up-proof``) take every register without a reset as free at
+  power-up and the core reset once. They show what breaking the power-up
+  rule costs on releases 1.2 and 2.0 (a late ``core_up``, and a false
+  ``IRQ_STATUS`` event bit when ``hresetn`` is released on the first
+  ``hclk`` edge) and that no core access that no master made is served. The
+  value of ``IRQ_STATUS.core_reset`` at power-up, the ``irq`` output and
+  ``IRQ_ENABLE`` are left out, the synchronisers are ideal flops, and
+  liveness with ``hclk`` stopped for good is not proved.
+* Release 2.0 is judged by release 1.2's bench, which is locked for it. The
+  bench runs on the RTL, so it sees no difference between the two layouts;
+  the scan shift simulation, the four-state check, the equivalence and the
+  sign-off's gate-level simulation run on release 2.0's own netlist.
+
+Checks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has the checks of the frozen layout and of release 1.1, run on
+its own layout by ``make compact-checks``, each with its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - bad input, where
+   * - floorplan and scan (``scripts/check_floorplan.py`` with the
+       derivative's settings)
+     - 2:1 within 1%, 60% within 1 point, macro rows, orientation and
+       keep-outs, pin edges, routing layers, 8 chains within 2%
+     - the frozen placement fails the die and utilisation items
+       (``make compact-check-test``, in CI); the other items keep the frozen
+       design's bad inputs (``make check-floorplan-bad``, a turned macro)
+   * - spares (``scripts/spare_check.py``)
+     - release 1.1's mix in every group, every logic cell within 150 um,
+       ties, every spare flop on a free-running leaf with a core flop and
+       in no chain
+     - ``make spare-check-test`` (in CI)
+   * - banned cells (``scripts/eco_check.py banned``)
+     - no banned instance in the DEF of each stage, floorplan to final
+     - the frozen layout (``make eco-check-test``, in CI)
+   * - clock aim (``scripts/clock_aim.py`` on the project's clock report)
+     - insertion delay at most 3.9 ns and skew at most 0.7 ns at ss
+     - reports past either aim, or without a figure
+       (``tests/clock/run.py`` in ``make compact-check-test``)
+   * - scan shift and four-state reset check
+     - as for the frozen layout, on release 2.0's netlist and the copy's RTL
+     - as for the frozen layout
