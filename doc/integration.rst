@@ -1486,5 +1486,54 @@ metal-checks`` runs the project's checks of the release, ``make
 metal-handoff`` writes the views and files above, and ``make signoff-metal``
 runs these, the errata proofs and bench checks, the scan shift and the
 four-state check of the copy, then the sign-off of
-``signoff/genoa_lre_metal.toml``. ``make signoff`` signs off the frozen
-design and releases 1.0, 1.1 and 1.2 in that order.
+``signoff/genoa_lre_metal.toml``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a second part beside releases 1.0 to 1.2: release 1.2's
+function in a smaller die, built anew from synthesis on the updated kit
+(*Genoa-LRE specification*, section *Release 2.0: compact derivative*). It
+is delivered with the views of *Hand-off files*, written on the updated kit
+by ``make compact-handoff`` into ``build/genoa_lre_compact/layout/handoff``,
+and with the spare list, the pin order and the feed-point list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 (run 16)
+   * - die
+     - 3,030.02 x 1,515.04 um (4,590,601 um2), origin at the south-west
+       corner, placed unrotated (R0)
+   * - pins
+     - the ports, edges and order of release 1.2, spaced for the new edges:
+       west and east pins on met3 1.36 um apart around the band's centre
+       line (east pins from y = 642.26 to 851.70 um), north and south pins on
+       met2 and met4 at the channel mouths, ``clk`` and ``rst_n`` at the
+       south-west corner (y = 30.94 and 32.30 um)
+   * - supplies
+     - ``VDD`` and ``VSS`` on met5 straps 20.4 um apart, 73 a net, each fed
+       at both die edges: 146 feed points a net from y = 31.28 to
+       1,500.08 um, listed in ``power_feeds.txt``
+   * - IR share
+     - static drop inside the block 0.358% on VDD and 0.366% on VSS, against 0.384% and 0.386% in
+       release 1.2, so the top keeps the 1.61% of the 2% that it was planned
+       with
+   * - spares
+     - 99 groups of release 1.1's mix, listed in ``spare_list.csv``
+   * - power-up
+     - ``hclk`` must run for at least three cycles while ``rst_n`` is low
+       after power-up, as for release 1.2 (*Genoa-LRE interface*, sections
+       *Resets* and *Errata*)
+
+The port budgets, clocks, modes and constraints are those of release 1.2.
+The clock tree differs, and the views carry it: 3.839 ns of insertion delay
+and 0.451 ns of skew at ss for ``clk`` (project's clock report, routed,
+extracted). The SRAMs' timing views are typical-only, as in every release.
+
+``make compact`` builds the layout from the committed files, ``make
+compact-checks`` runs the project's checks, and ``make signoff-compact`` runs
+those, the scan shift, the four-state check and the hand-off, then the
+sign-off of ``signoff/genoa_lre_compact.toml``. ``make signoff`` signs off
+the frozen design and releases 1.0, 1.1, 1.2 and 2.0 in that order.

@@ -152,3 +152,23 @@ linked in the first column.
      - 0
      - 0
      - as run 12; no cell added, removed, moved or resized
+   * - :doc:`15_compact_floorplan`
+     - 16 lanes, updated kit, release 1.2 copy
+     - release 2.0 floorplan and tree trials to detailed routing; a
+       sign-off before the spare-leaves stage failed only ``record``
+     - +0.07 to +0.76 (flow), +1.192 (sign-off)
+     - 0
+     - +0.058 to +0.106 (flow), +0.013 (sign-off)
+     - 1 to 16 tracks at the first global route
+     - 0
+     - 37,100 to 37,300 without the spares
+   * - :doc:`16_release_2_0`
+     - 16 lanes, updated kit, release 1.2 copy
+     - clean-checkout ``make signoff`` of all five layouts with
+       ``--release``, SIGNOFF PASS on each
+     - +0.073 (flow), +0.399 (sign-off)
+     - 0
+     - +0.064 (flow), +0.025 (sign-off)
+     - 6 tracks at the first global route, none after repair
+     - 0
+     - 37,234 without the spares; 1,881 spares and ties
