@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "mutants"))
 
-from proof import ROOT, Failure, before_end, check_lines, prove, replace_once
+from proof import CORE_TIES, ROOT, Failure, before_end, check_lines, prove, replace_once
 from stale_response import reach
 
 # every line of the bus side that raises or clears the request, loads its
@@ -271,46 +271,7 @@ REGISTER_FILE
     .decoding(decoding),
     .request_decoded(request_decoded),
     .start_held(start_held),
-    .event_result_toggle(),
-    .event_skip_toggle(),
-    .event_drop_toggle(),
-    .cfg_enable(),
-    .cfg_map_ready(),
-    .cfg_vessel_threshold(),
-    .cfg_window_x(),
-    .cfg_window_y(),
-    .cfg_max_distance(),
-    .cfg_tolerance(),
-    .cfg_seed(),
-    .phase_detecting(phase_detecting),
-    .phase_matching(phase_matching),
-    .phase_ransac(phase_ransac),
-    .xf_valid(xf_valid),
-    .frame_registered(1'b0),
-    .registered_keypoints(9'd0),
-    .registered_matches(9'd0),
-    .frame_skipped_bad(1'b0),
-    .frame_skipped_overrun(1'b0),
-    .result_valid(1'b0),
-    .result_a(24'd0),
-    .result_b(24'd0),
-    .result_c(24'd0),
-    .result_d(24'd0),
-    .result_e(24'd0),
-    .result_f(24'd0),
-    .result_inliers(9'd0),
-    .result_dropped(1'b0),
-    .bus_rm_enable(),
-    .bus_rm_write(),
-    .bus_rm_index(),
-    .bus_rm_word(),
-    .bus_rm_write_data(),
-    .bus_rm_read_data(bus_rm_read_data),
-    .bus_kt_read(),
-    .bus_kt_index(),
-    .bus_kt_grant(bus_kt_grant),
-    .kt_port0_word0(kt_port0_word0),
-    .kt_port0_word1(kt_port0_word1)
+    CORE_TIES
   );
 
   // the request rises only on the edge that loads its fields from a bus
@@ -340,7 +301,7 @@ COVER_STATE
 CHECKS  end
 
 endmodule
-"""
+""".replace("    CORE_TIES\n", CORE_TIES)
 
 # the core decodes only requests that a master made, each once
 ACCESS_CHECK = """    if (request_decoded)

@@ -5,7 +5,7 @@ import argparse
 import subprocess
 import sys
 
-from proof import Failure, before_end, check_lines, prove, rtl
+from proof import CORE_TIES, Failure, before_end, check_lines, prove, rtl
 
 # every line of the bus side that names the core's error, its acknowledge or the response state
 SLAVE_LINES = [
@@ -172,50 +172,11 @@ CLOCKS
     .access_read_data(access_read_data),
     .access_error(access_error),
     .core_up(core_up),
-    .event_result_toggle(),
-    .event_skip_toggle(),
-    .event_drop_toggle(),
-    .cfg_enable(),
-    .cfg_map_ready(),
-    .cfg_vessel_threshold(),
-    .cfg_window_x(),
-    .cfg_window_y(),
-    .cfg_max_distance(),
-    .cfg_tolerance(),
-    .cfg_seed(),
-    .phase_detecting(phase_detecting),
-    .phase_matching(phase_matching),
-    .phase_ransac(phase_ransac),
-    .xf_valid(xf_valid),
-    .frame_registered(1'b0),
-    .registered_keypoints(9'd0),
-    .registered_matches(9'd0),
-    .frame_skipped_bad(1'b0),
-    .frame_skipped_overrun(1'b0),
-    .result_valid(1'b0),
-    .result_a(24'd0),
-    .result_b(24'd0),
-    .result_c(24'd0),
-    .result_d(24'd0),
-    .result_e(24'd0),
-    .result_f(24'd0),
-    .result_inliers(9'd0),
-    .result_dropped(1'b0),
-    .bus_rm_enable(),
-    .bus_rm_write(),
-    .bus_rm_index(),
-    .bus_rm_word(),
-    .bus_rm_write_data(),
-    .bus_rm_read_data(bus_rm_read_data),
-    .bus_kt_read(),
-    .bus_kt_index(),
-    .bus_kt_grant(bus_kt_grant),
-    .kt_port0_word0(kt_port0_word0),
-    .kt_port0_word1(kt_port0_word1)
+    CORE_TIES
   );
 
 endmodule
-"""
+""".replace("    CORE_TIES\n", CORE_TIES)
 
 
 def main():

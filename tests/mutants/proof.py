@@ -77,3 +77,48 @@ def prove(name, files, top, note="", mode="prove", engine="abc pdr", multiclock=
     if verdict == "PASS" and process.returncode == 0:
         return 0
     return 1 if verdict == "FAIL" else 2
+
+
+# the core registers' ports that a bus-side harness leaves open or ties off,
+# after its own connections; the harness text holds CORE_TIES in their place
+CORE_TIES = """    .event_result_toggle(),
+    .event_skip_toggle(),
+    .event_drop_toggle(),
+    .cfg_enable(),
+    .cfg_map_ready(),
+    .cfg_vessel_threshold(),
+    .cfg_window_x(),
+    .cfg_window_y(),
+    .cfg_max_distance(),
+    .cfg_tolerance(),
+    .cfg_seed(),
+    .phase_detecting(phase_detecting),
+    .phase_matching(phase_matching),
+    .phase_ransac(phase_ransac),
+    .xf_valid(xf_valid),
+    .frame_registered(1'b0),
+    .registered_keypoints(9'd0),
+    .registered_matches(9'd0),
+    .frame_skipped_bad(1'b0),
+    .frame_skipped_overrun(1'b0),
+    .result_valid(1'b0),
+    .result_a(24'd0),
+    .result_b(24'd0),
+    .result_c(24'd0),
+    .result_d(24'd0),
+    .result_e(24'd0),
+    .result_f(24'd0),
+    .result_inliers(9'd0),
+    .result_dropped(1'b0),
+    .bus_rm_enable(),
+    .bus_rm_write(),
+    .bus_rm_index(),
+    .bus_rm_word(),
+    .bus_rm_write_data(),
+    .bus_rm_read_data(bus_rm_read_data),
+    .bus_kt_read(),
+    .bus_kt_index(),
+    .bus_kt_grant(bus_kt_grant),
+    .kt_port0_word0(kt_port0_word0),
+    .kt_port0_word1(kt_port0_word1)
+"""
