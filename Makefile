@@ -250,6 +250,7 @@ SPARE_FINGERPRINT := eco/spares/release_1_1.json
 
 include eco/metal/metal.mk
 include flow/genoa_lre_compact/compact.mk
+include eco/func/func.mk
 
 spares-checks: $(SPARE_GDS) $(KIT)/kit.txt
 	python3 scripts/spare_check.py count --def $(SPARE_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
