@@ -217,7 +217,7 @@ foreach {name first_net last_net near last} [list \
 # the request's hold term reads the cleared second stages: request and
 # (core_up and not acknowledge). The raise term already reads the views
 set fix_reason "release 2.1: the request's hold term on the cleared synchronisers"
-set hold_gate [new_cell sky130_fd_sc_hd__and2b_1 u_ahb_slave.request_hold $request]
+set hold_gate [new_cell sky130_fd_sc_hd__and2b_1 u_ahb_slave.request_hold_gate $request]
 place_at $hold_gate [list $request [dict get $renamed {u_ahb_slave.u_core_up_sync.stage2$_DFF_P_}] \
   [dict get $renamed {u_ahb_slave.u_acknowledge_sync.stage2$_DFF_P_}]]
 set hold_net [new_signal u_ahb_slave.request_hold]

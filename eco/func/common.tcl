@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] .. .. flow genoa_lre_compact setup.tcl]
 source $flow_root/flow/lib/flow.tcl
 source $flow_root/eco/common.tcl
+source $flow_root/eco/metal/common.tcl
 
 # instances and nets by name, with the brackets of bus bits unescaped
 proc plain_name {name} {
@@ -58,4 +59,26 @@ proc cell_master {name} {
     error "no cell $name in the libraries"
   }
   return $found
+}
+
+# worst setup at ss and hold at ff through each changed net
+proc changed_path_slacks {} {
+  set rows {}
+  dict for {name net} [changed_nets] {
+    set pins [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]]
+    if {$pins eq ""} {
+      continue
+    }
+    set row [list $name]
+    foreach {scene delay} {slow max fast min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $delay -scene $scene] 0]
+      if {$path eq ""} {
+        lappend row - -
+      } else {
+        lappend row [get_property $path slack] [get_full_name [get_property $path endpoint]]
+      }
+    }
+    lappend rows $row
+  }
+  return $rows
 }

@@ -33,7 +33,7 @@ func-synth: $(FUNC_NETLIST)
 
 # the ECO stages on release 2.0's routed database, each from the one before
 FUNC_START := $(COMPACT_LAYOUT)/final.odb
-FUNC_COMMON := eco/func/common.tcl eco/common.tcl $(COMPACT_COMMON)
+FUNC_COMMON := eco/func/common.tcl eco/common.tcl eco/metal/common.tcl $(COMPACT_COMMON)
 FUNC_ENV = LAYOUT_DIR=$(abspath $(FUNC_LAYOUT)) KIT_DIR=$(abspath $(KIT_DIR)) SDC=$(abspath $(SDC_FLOW)) \
   FUNC_CHAINS_START=$(abspath $(COMPACT_CHAINS)) \
   ECO_START_DB=$(abspath $(FUNC_START))
@@ -64,7 +64,7 @@ func-before: $(FUNC_LAYOUT)/before.odb
 func-change: $(FUNC_LAYOUT)/change.odb
 
 $(FUNC_LAYOUT)/repair.inputs: $(FUNC_LAYOUT)/change.odb FORCE
-	@scripts/stamp $@ $(FUNC_LAYOUT)/change.odb $(FUNC_COMMON) eco/metal/common.tcl eco/func/repair.tcl
+	@scripts/stamp $@ $(FUNC_LAYOUT)/change.odb $(FUNC_COMMON) eco/func/repair.tcl
 
 $(FUNC_LAYOUT)/repair.odb: $(FUNC_LAYOUT)/repair.inputs
 	$(call run_func_stage,eco/func/repair.tcl,repair)
@@ -105,9 +105,9 @@ FUNC_HANDOFF := $(FUNC_LAYOUT)/handoff
 FUNC_STAGES := change repair route final
 FUNC_FIX := eco/func/fix.tsv
 
-.PHONY: func-checks func-clock-report func-scan-shift func-xprop func-handoff func-check-test func-picture signoff-func
+.PHONY: func-checks func-clock-report func-paths func-scan-shift func-xprop func-handoff func-check-test func-picture signoff-func
 
-func-checks: $(FUNC_GDS) $(KIT)/kit.txt func-clock-report
+func-checks: $(FUNC_GDS) $(KIT)/kit.txt func-clock-report func-paths
 	python3 scripts/check_floorplan.py --settings $(COMPACT_FLOW)/setup.tcl --def $(FUNC_DEF) --chains $(FUNC_CHAINS)
 	python3 scripts/spare_check.py count --def $(FUNC_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
 	python3 scripts/spare_check.py distance --def $(FUNC_DEF)
@@ -130,6 +130,11 @@ func-clock-report: $(FUNC_LAYOUT)/final.odb
 	python3 scripts/clock_aim.py --report $(FUNC_LAYOUT)/reports/final_clock.rpt \
 	  --latency $(COMPACT_LATENCY) --skew $(COMPACT_SKEW)
 
+# setup and hold through the changed nets on the extracted final layout
+func-paths: $(FUNC_LAYOUT)/final.odb
+	$(FUNC_ENV) $(PNR_CMD) eco/func/paths.tcl > $(FUNC_LAYOUT)/paths.log 2>&1 || { tail -20 $(FUNC_LAYOUT)/paths.log; exit 1; }
+	grep '^changed paths:' $(FUNC_LAYOUT)/paths.log
+
 func-scan-shift: $(FUNC_LAYOUT)/final.odb
 	python3 tests/scan/scan_shift.py --netlist $(FUNC_LAYOUT)/final.v --chains $(FUNC_CHAINS) \
 	  --work $(FUNC)/scan --threads $(TOOL_THREADS)
@@ -138,8 +143,9 @@ func-scan-shift: $(FUNC_LAYOUT)/final.odb
 func-xprop: $(FUNC_DESIGN)
 	$(MAKE) xprop BUILD=$(FUNC) RTL="$(FUNC_RTL)"
 
-func-check-test:
-	python3 tests/func/run.py
+# bad inputs of the change check, on copies of release 2.0's tree database
+func-check-test: $(COMPACT_LAYOUT)/cts.odb
+	python3 tests/func/run.py --def $(COMPACT_LAYOUT)/cts.def
 
 func-handoff: $(FUNC_GDS) func-checks
 	cp $(COMPACT_LAYOUT)/pin_order.txt $(COMPACT_LAYOUT)/power_feeds.txt $(FUNC_LAYOUT)/

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_root/eco/metal/common.tcl
 
 # the flow's hold estimate reads about 0.04 ns above sign-off, so the changed
 # paths are held to 0.09 ns here for 0.05 ns at sign-off
@@ -36,28 +35,6 @@ foreach inst [$block getInsts] {
     }
     dict set change_reasons $new_name $reason
   }
-}
-
-# worst setup at ss and hold at ff through each changed net
-proc changed_path_slacks {} {
-  set rows {}
-  dict for {name net} [changed_nets] {
-    set pins [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]]
-    if {$pins eq ""} {
-      continue
-    }
-    set row [list $name]
-    foreach {scene delay} {slow max fast min} {
-      set path [lindex [find_timing_paths -through $pins -path_delay $delay -scene $scene] 0]
-      if {$path eq ""} {
-        lappend row - -
-      } else {
-        lappend row [get_property $path slack] [get_full_name [get_property $path endpoint]]
-      }
-    }
-    lappend rows $row
-  }
-  return $rows
 }
 
 # hold on the changed paths. The release of bus_rst_n is delayed ahead of the
