@@ -175,11 +175,12 @@ function:
 
 # every check of the sign-off command on each layout of the chain (frozen,
 # release 1.0 ECO, release 1.1 spares, release 1.2 metal fix, release 2.0
-# compact derivative), each after the project's own scripts
-# and on its own kit. SIGNOFF_FLAGS takes the command's --record and --release
+# compact derivative, release 2.1 functional ECO on release 2.0), each after
+# the project's own scripts and on its own kit. SIGNOFF_FLAGS takes the
+# command's --record and --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-frozen signoff-eco signoff-spares signoff-metal signoff-compact
+signoff: signoff-frozen signoff-eco signoff-spares signoff-metal signoff-compact signoff-func
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)

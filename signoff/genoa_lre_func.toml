@@ -31,20 +31,21 @@ rcx = "build/kit/rcx/rules.openrcx.sky130A.min.calibre"
 [frozen]
 start = "build/genoa_lre_compact/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_ahb_slave.access_request$_DFF_P_", "u_ahb_slave.u_acknowledge_sync.stage1$_DFF_P_", "u_ahb_slave.u_acknowledge_sync.stage2$_DFF_P_", "u_ahb_slave.u_core_up_sync.stage1$_DFF_P_", "u_ahb_slave.u_core_up_sync.stage2$_DFF_P_", "u_register_file.u_event_sync.stage1[0]$_DFF_P_", "u_register_file.u_event_sync.stage1[1]$_DFF_P_", "u_register_file.u_event_sync.stage1[2]$_DFF_P_"]
-reason = "release 2.1 changes the bus side's handshake registers on release 2.0's routed layout: the eight flops that the core's reset now clears are replaced by resettable scan flops of the same drive under release 2.1's register names, at or next to their sites; every other cell of release 2.0 keeps its place, and the ports, pin shapes, pin order and outline stay release 2.0's"
+except = ["u_ahb_slave.access_request$_DFF_P_", "u_ahb_slave.u_acknowledge_sync.stage1$_DFF_P_", "u_ahb_slave.u_core_up_sync.stage1$_DFF_P_", "u_register_file.u_event_sync.stage1[0]$_DFF_P_", "u_register_file.u_event_sync.stage1[1]$_DFF_P_", "u_register_file.u_event_sync.stage1[2]$_DFF_P_"]
+reason = "release 2.1 changes the bus side's handshake registers on release 2.0's routed layout: the six flops that the core's reset now clears (the request and the first stages of the acknowledge, core_up and event-toggle synchronisers) are replaced by resettable scan flops of the same drive under release 2.1's register names, at or next to their sites; every other cell of release 2.0 keeps its place, and the ports, pin shapes, pin order and outline stay release 2.0's"
 
-# the fix's list bounds the change: 39 cells added (the replaced flops, the
-# reset synchroniser, the two flops of the bus side's view, the hold term's
-# gate, two source buffers and the repair's buffers), the 8 replaced flops
-# removed, no start cell moved, and the changed nets with their neighbours
+# the fix's list bounds the change: 34 cells added (the six replaced flops,
+# the reset synchroniser with its tie and bypass, two source buffers for
+# rst_n and test_mode and 22 buffers on their long branches and bus_rst_n),
+# the six replaced flops removed, no start cell moved, and the changed nets
+# with the neighbours that the router takes up
 [[goal]]
 figure = "cells_added"
-max = 45
+max = 34
 
 [[goal]]
 figure = "cells_removed"
-max = 8
+max = 6
 
 [[goal]]
 figure = "cells_moved"

@@ -6,14 +6,12 @@ set block [ord::get_db_block]
 set start_cells [cell_snapshot]
 remove_fillers
 
-# cleared registers: release 2.0's flop, release 2.1's register name and the
-# resettable scan flop of the same drive
+# cleared registers: release 2.0's flop and release 2.1's register name. Each
+# becomes the resettable scan flop of its drive
 set cleared {
   u_ahb_slave.access_request$_DFF_P_ u_ahb_slave.access_request$_DFF_PN0_
   u_ahb_slave.u_acknowledge_sync.stage1$_DFF_P_ u_ahb_slave.u_acknowledge_sync.stage1$_DFF_PN0_
-  u_ahb_slave.u_acknowledge_sync.stage2$_DFF_P_ u_ahb_slave.u_acknowledge_sync.stage2$_DFF_PN0_
   u_ahb_slave.u_core_up_sync.stage1$_DFF_P_ u_ahb_slave.u_core_up_sync.stage1$_DFF_PN0_
-  u_ahb_slave.u_core_up_sync.stage2$_DFF_P_ u_ahb_slave.u_core_up_sync.stage2$_DFF_PN0_
   u_register_file.u_event_sync.stage1\\[0\\]$_DFF_P_ u_register_file.u_event_sync.stage1\\[0\\]$_DFF_PN0_
   u_register_file.u_event_sync.stage1\\[1\\]$_DFF_P_ u_register_file.u_event_sync.stage1\\[1\\]$_DFF_PN0_
   u_register_file.u_event_sync.stage1\\[2\\]$_DFF_P_ u_register_file.u_event_sync.stage1\\[2\\]$_DFF_PN0_
@@ -24,23 +22,15 @@ set resettable {
 }
 
 # nets the fix starts from: rst_n after its input buffer at the core's
-# synchroniser, the test_mode port, hresetn at the bus registers, hclk leaves
+# synchroniser, the test_mode port, the request's hclk leaf and scan enable
 set request [find_instance {u_ahb_slave.access_request$_DFF_P_}]
 set core_reset [find_instance {u_core_reset.stage1$_DFF_PN0_}]
 set rst_n_source [pin_net $core_reset RESET_B]
 set test_mode_source [find_net test_mode]
-set hresetn_net [pin_net [find_instance {u_register_file.core_up_delayed$_DFF_PN0_}] RESET_B]
 set scan_enable_net [pin_net $request SCE]
 set bus_clock_net [pin_net $request CLK]
-set core_up_first [find_instance {u_ahb_slave.u_core_up_sync.stage1$_DFF_P_}]
 set core_up_last [find_instance {u_ahb_slave.u_core_up_sync.stage2$_DFF_P_}]
-set acknowledge_first [find_instance {u_ahb_slave.u_acknowledge_sync.stage1$_DFF_P_}]
-set acknowledge_last [find_instance {u_ahb_slave.u_acknowledge_sync.stage2$_DFF_P_}]
-set core_up_first_net [pin_net $core_up_first Q]
 set core_up_last_net [pin_net $core_up_last Q]
-set acknowledge_first_net [pin_net $acknowledge_first Q]
-set acknowledge_last_net [pin_net $acknowledge_last Q]
-set request_logic [pin_net $request D]
 
 proc new_cell {master_name name near} {
   global block change_reasons fix_reason
@@ -181,76 +171,12 @@ set request [dict get $renamed {u_ahb_slave.access_request$_DFF_P_}]
 # groups, by the bus slave and 450 um south at the event toggles
 place_at $bypass [dict values $renamed]
 
-# the rest of the bus side sees the synchronisers through flops of its own,
-# reset by hresetn, beside the cleared second stages and of their drive. They
-# take every load of the second stages but the request's hold term and the
-# scan chain
-set fix_reason "release 2.1: the bus side's view of the cleared synchronisers"
-set views {}
-foreach {name first_net last_net near last} [list \
-    {u_ahb_slave.core_up_seen$_DFF_PN0_} $core_up_first_net $core_up_last_net \
-      [dict get $renamed {u_ahb_slave.u_core_up_sync.stage1$_DFF_P_}] [dict get $renamed {u_ahb_slave.u_core_up_sync.stage2$_DFF_P_}] \
-    {u_ahb_slave.acknowledge_hclk$_DFF_PN0_} $acknowledge_first_net $acknowledge_last_net \
-      [dict get $renamed {u_ahb_slave.u_acknowledge_sync.stage1$_DFF_P_}] [dict get $renamed {u_ahb_slave.u_acknowledge_sync.stage2$_DFF_P_}]] {
-  set view [new_cell [[$last getMaster] getName] $name $near]
-  set view_net [new_signal [string map {$_DFF_PN0_ ""} $name]]
-  set moved 0
-  foreach iterm [$last_net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
-      continue
-    }
-    set load [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    $iterm disconnect
-    [$load findITerm $pin] connect $view_net
-    incr moved
-  }
-  puts "$name takes $moved loads of [$last_net getName]"
-  connect $view D $first_net
-  connect $view Q $view_net
-  connect $view RESET_B $hresetn_net
-  connect $view CLK [pin_net $near CLK]
-  connect $view SCE [pin_net $near SCE]
-  lappend views $view $last_net
-}
-
-# the request's hold term reads the cleared second stages: request and
-# (core_up and not acknowledge). The raise term already reads the views
-set fix_reason "release 2.1: the request's hold term on the cleared synchronisers"
-set hold_gate [new_cell sky130_fd_sc_hd__and2b_1 u_ahb_slave.request_hold_gate $request]
-place_at $hold_gate [list $request [dict get $renamed {u_ahb_slave.u_core_up_sync.stage2$_DFF_P_}] \
-  [dict get $renamed {u_ahb_slave.u_acknowledge_sync.stage2$_DFF_P_}]]
-set hold_net [new_signal u_ahb_slave.request_hold]
-connect $hold_gate A_N $acknowledge_last_net
-connect $hold_gate B $core_up_last_net
-connect $hold_gate X $hold_net
-set driver ""
-foreach iterm [$request_logic getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set driver [$iterm getInst]
-  }
-}
-if {$driver eq "" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__a21o_1"
-    || [[pin_net $driver A1] getName] ne [[pin_net $request Q] getName]} {
-  error "the request's next state is no longer request and hold, or raise"
-}
-connect $driver A2 $hold_net
-dict set change_reasons [$driver getName] $fix_reason
-
-# scan: each view follows its second stage in the chain, and the reset
-# synchroniser follows the core_up view, all in the hclk piece
-set chain_inserts {}
-foreach {view last_net} $views {
-  set successor [scan_successor $last_net]
-  connect $view SCD $last_net
-  set tail $view
-  if {[$view getName] eq {u_ahb_slave.core_up_seen$_DFF_PN0_}} {
-    connect $reset_first SCD [pin_net $view Q]
-    set tail $reset_last
-  }
-  connect $successor SCD [pin_net $tail Q]
-  lappend chain_inserts [$last_net getName] [$view getName] [$successor getName]
-}
+# scan: the reset synchroniser follows core_up's second stage in its chain,
+# in the chain's hclk piece
+set successor [scan_successor $core_up_last_net]
+connect $reset_first SCD $core_up_last_net
+connect $successor SCD $reset_last_net
+set chain_inserts [list [$core_up_last_net getName] [$reset_first getName] [$successor getName]]
 
 # legalise the new and replaced cells alone
 global_connect
@@ -259,20 +185,17 @@ require_no_banned
 write_changes change $start_cells
 
 set out [open $report_dir/change_scan.txt w]
-foreach {net view successor} $chain_inserts {
-  puts $out [join [list $net $view $successor] \t]
-}
+puts $out [join $chain_inserts \t]
 close $out
 
-# the chains as stitched: renamed flops in their places, each view after its
-# second stage and the reset synchroniser after the core_up view
+# the chains as stitched: renamed flops in their places and the reset
+# synchroniser after core_up's second stage
 if {![info exists ::env(FUNC_CHAINS_START)]} {
   error "FUNC_CHAINS_START names no scan chain file"
 }
 set after [dict create]
-dict set after u_ahb_slave.u_core_up_sync.stage2\$_DFF_PN0_ \
-  [list {u_ahb_slave.core_up_seen$_DFF_PN0_} {u_bus_reset.stage1$_DFF_PN0_} {u_bus_reset.stage2$_DFF_PN0_}]
-dict set after u_ahb_slave.u_acknowledge_sync.stage2\$_DFF_PN0_ [list {u_ahb_slave.acknowledge_hclk$_DFF_PN0_}]
+dict set after u_ahb_slave.u_core_up_sync.stage2\$_DFF_P_ \
+  [list {u_bus_reset.stage1$_DFF_PN0_} {u_bus_reset.stage2$_DFF_PN0_}]
 set in [open $::env(FUNC_CHAINS_START)]
 set out [open $build_dir/scan_chains.txt w]
 set inserted 0
@@ -294,8 +217,8 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
-if {$inserted != 4} {
-  error "$inserted new flops put into the chain file, not 4"
+if {$inserted != 2} {
+  error "$inserted new flops put into the chain file, not 2"
 }
 
 read_spefs before

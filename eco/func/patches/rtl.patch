@@ -9,64 +9,34 @@ diff -ruN a/rtl/ahb_slave.v b/rtl/ahb_slave.v
  
    input  wire        hsel,
    input  wire [15:0] haddr,
-@@ -44,24 +45,50 @@
-   reg         core_response;
-   reg  [31:0] core_read_data;
-   reg         core_error;
--  wire        acknowledge_hclk;
-+  wire        acknowledge_first;
-+  wire        acknowledge_synced;
-+  wire        core_up_first;
-+  wire        core_up_synced;
-+  reg         acknowledge_hclk;
-+  reg         core_up_seen;
+@@ -47,17 +48,21 @@
+   wire        acknowledge_hclk;
  
    // crossings from the core. The handshake is not cut by hresetn, so these
 -  // synchronisers have no reset and keep showing the core's levels through it
+-  sync_2ff #(.WIDTH(1)) u_acknowledge_sync (
 +  // synchronisers keep showing the core's levels through it. The core's reset
-+  // (bus_rst_n, rst_n on hclk) clears them, so that the bus side sees core_up
-+  // low at once while the core is in reset, with or without hclk
-   sync_2ff #(.WIDTH(1)) u_acknowledge_sync (
++  // (bus_rst_n, rst_n on hclk) clears their first stage. The clear is
++  // asynchronous to hclk, so the second stage has no reset: a clear that
++  // lands at an edge reaches the bus side as one bit, one edge later, and
++  // no register resolves it its own way
++  sync_2ff #(.WIDTH(1), .CLEAR_LAST(0)) u_acknowledge_sync (
      .clk(hclk),
 -    .rst_n(1'b1),
 +    .rst_n(bus_rst_n),
      .d(access_acknowledge),
--    .q(acknowledge_hclk)
-+    .q(acknowledge_synced),
-+    .first(acknowledge_first)
+     .q(acknowledge_hclk)
    );
  
-   sync_2ff #(.WIDTH(1)) u_core_up_sync (
+-  sync_2ff #(.WIDTH(1)) u_core_up_sync (
++  sync_2ff #(.WIDTH(1), .CLEAR_LAST(0)) u_core_up_sync (
      .clk(hclk),
 -    .rst_n(1'b1),
 +    .rst_n(bus_rst_n),
      .d(core_up),
--    .q(core_up_hclk)
-+    .q(core_up_synced),
-+    .first(core_up_first)
+     .q(core_up_hclk)
    );
- 
-+  // the clear is asynchronous to hclk, so the registers that it does not
-+  // clear see the synchronisers only through a second stage of their own,
-+  // which takes a clear that lands at an edge as one bit for all of them.
-+  // It runs beside the cleared second stage, so the handshake keeps its
-+  // timing. Only the request, which the clear resets, reads that stage
-+  always @(posedge hclk or negedge hresetn) begin
-+    if (!hresetn) begin
-+      acknowledge_hclk <= 1'b0;
-+      core_up_seen <= 1'b0;
-+    end else begin
-+      acknowledge_hclk <= acknowledge_first;
-+      core_up_seen <= core_up_first;
-+    end
-+  end
-+
-+  assign core_up_hclk = core_up_seen;
-+
-   // core accesses wait four cycles after hresetn
-   always @(posedge hclk or negedge hresetn) begin
-     if (!hresetn) begin
-@@ -148,14 +175,18 @@
+@@ -148,14 +153,19 @@
      end
    end
  
@@ -81,12 +51,13 @@ diff -ruN a/rtl/ahb_slave.v b/rtl/ahb_slave.v
 -  always @(posedge hclk) begin
 -    access_request <= access_request ? (core_up_hclk & ~acknowledge_hclk)
 -                                     : (state == STATE_CORE_WAIT && core_ready);
-+  // the request and holds it low until bus_rst_n is released on hclk
++  // the request and holds it low until bus_rst_n is released on hclk, by
++  // which time core_up_hclk shows the clear
 +  always @(posedge hclk or negedge bus_rst_n) begin
 +    if (!bus_rst_n) begin
 +      access_request <= 1'b0;
 +    end else begin
-+      access_request <= access_request ? (core_up_synced & ~acknowledge_synced)
++      access_request <= access_request ? (core_up_hclk & ~acknowledge_hclk)
 +                                       : (state == STATE_CORE_WAIT && core_ready);
 +    end
    end
@@ -146,40 +117,26 @@ diff -ruN a/rtl/register_file.v b/rtl/register_file.v
  
    input  wire [2:0]  register_index,
    input  wire        register_write,
-@@ -30,19 +31,24 @@
+@@ -30,10 +31,12 @@
  
    // crossings from the core and the pixel side. The event toggles keep their
    // synchronised value through hresetn, like core_up, so that their reload
 -  // after the reset falls before events are trusted again
 -  sync_2ff #(.WIDTH(3)) u_event_sync (
 +  // after the reset falls before events are trusted again. The core's reset
-+  // clears their first stage only: a clear that lands at an hclk edge then
-+  // reaches toggle_delayed an edge after the bus slave's view of core_up has
-+  // taken it, so it can never count as an event
++  // clears their first stage, as it clears core_up's, so that the toggles
++  // still take one stage more than core_up after a clear
 +  sync_2ff #(.WIDTH(3), .CLEAR_LAST(0)) u_event_sync (
      .clk(hclk),
 -    .rst_n(1'b1),
 +    .rst_n(bus_rst_n),
      .d({event_drop_toggle, event_skip_toggle, event_result_toggle}),
--    .q(toggle_hclk)
-+    .q(toggle_hclk),
-+    .first()
+     .q(toggle_hclk)
    );
- 
-   sync_2ff #(.WIDTH(16)) u_pixel_drops_sync (
-     .clk(hclk),
-     .rst_n(hresetn),
-     .d(pixel_drops_gray),
--    .q(pixel_drops_hclk)
-+    .q(pixel_drops_hclk),
-+    .first()
-   );
- 
-   // event detection
 diff -ruN a/rtl/sync_2ff.v b/rtl/sync_2ff.v
 --- a/rtl/sync_2ff.v
 +++ b/rtl/sync_2ff.v
-@@ -1,10 +1,12 @@
+@@ -1,5 +1,6 @@
  module sync_2ff #(
 -  parameter WIDTH = 1
 +  parameter WIDTH = 1,
@@ -187,14 +144,7 @@ diff -ruN a/rtl/sync_2ff.v b/rtl/sync_2ff.v
  ) (
    input  wire             clk,
    input  wire             rst_n,
-   input  wire [WIDTH-1:0] d,
--  output wire [WIDTH-1:0] q
-+  output wire [WIDTH-1:0] q,
-+  output wire [WIDTH-1:0] first
- );
- 
-   reg [WIDTH-1:0] stage1;
-@@ -13,13 +15,30 @@
+@@ -13,13 +14,29 @@
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        stage1 <= {WIDTH{1'b0}};
@@ -224,6 +174,5 @@ diff -ruN a/rtl/sync_2ff.v b/rtl/sync_2ff.v
 +  endgenerate
 +
    assign q = stage2;
-+  assign first = stage1;
  
  endmodule
