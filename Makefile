@@ -297,7 +297,8 @@ metal-function: $(METAL_DESIGN)
 # continuous integration
 test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test spare-check-test mutant-proof \
   metal-sources metal-function errata-proof metal-check-test \
-  compact-place compact-check-floorplan compact-early compact-check-test
+  compact-place compact-check-floorplan compact-early compact-check-test \
+  func-proof func-bench func-check-test
 
 clean:
 	rm -rf $(BUILD)

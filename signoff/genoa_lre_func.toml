@@ -34,14 +34,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_ahb_slave.access_request$_DFF_P_", "u_ahb_slave.u_acknowledge_sync.stage1$_DFF_P_", "u_ahb_slave.u_core_up_sync.stage1$_DFF_P_", "u_register_file.u_event_sync.stage1[0]$_DFF_P_", "u_register_file.u_event_sync.stage1[1]$_DFF_P_", "u_register_file.u_event_sync.stage1[2]$_DFF_P_"]
 reason = "release 2.1 changes the bus side's handshake registers on release 2.0's routed layout: the six flops that the core's reset now clears (the request and the first stages of the acknowledge, core_up and event-toggle synchronisers) are replaced by resettable scan flops of the same drive under release 2.1's register names, at or next to their sites; every other cell of release 2.0 keeps its place, and the ports, pin shapes, pin order and outline stay release 2.0's"
 
-# the fix's list bounds the change: 34 cells added (the six replaced flops,
-# the reset synchroniser with its tie and bypass, two source buffers for
-# rst_n and test_mode and 22 buffers on their long branches and bus_rst_n),
+# the fix's list bounds the change: 35 cells added (the six replaced flops,
+# the transfer state's view of the request, the reset synchroniser with its
+# tie and bypass, two source buffers for rst_n and test_mode and 22 buffers
+# on their long branches and bus_rst_n),
 # the six replaced flops removed, no start cell moved, and the changed nets
 # with the neighbours that the router takes up
 [[goal]]
 figure = "cells_added"
-max = 34
+max = 35
 
 [[goal]]
 figure = "cells_removed"

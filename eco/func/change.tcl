@@ -167,6 +167,54 @@ foreach {old_name new_name} $cleared {
 }
 set request [dict get $renamed {u_ahb_slave.access_request$_DFF_P_}]
 
+# the transfer state sees the cleared request through a flop of its own,
+# reset by hresetn: it takes the loads of the request that compute settled,
+# all but the request's own next state, its path to the core and the chain
+set fix_reason "release 2.1: the transfer state's view of the cleared request"
+set request_view [new_cell sky130_fd_sc_hd__sdfrtp_1 {u_ahb_slave.request_seen$_DFF_PN0_} $request]
+set request_view_net [new_signal u_ahb_slave.request_seen]
+set request_net [pin_net $request Q]
+set next_state ""
+foreach iterm [[pin_net $request D] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set next_state [$iterm getInst]
+  }
+}
+set moved {}
+foreach iterm [$request_net getITerms] {
+  set load [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[$iterm isOutputSignal] || $pin eq "SCD" || $load eq $next_state} {
+    continue
+  }
+  if {[string match *__buf_* [[$load getMaster] getName]]} {
+    set reaches_core 0
+    foreach far [[pin_net $load X] getITerms] {
+      if {[plain_name [[$far getInst] getName]] eq {u_core_registers.u_request_sync.stage1$_DFF_PN0_}} {
+        set reaches_core 1
+      }
+    }
+    if {$reaches_core} {
+      continue
+    }
+  }
+  $iterm disconnect
+  [$load findITerm $pin] connect $request_view_net
+  lappend moved [$load getName]/$pin
+}
+if {[llength $moved] != 1} {
+  error "the request's view takes [llength $moved] loads ($moved), not the one of settled"
+}
+puts "u_ahb_slave.request_seen takes $moved"
+connect $request_view D $request_net
+connect $request_view Q $request_view_net
+connect $request_view RESET_B [pin_net [find_instance {u_register_file.core_up_delayed$_DFF_PN0_}] RESET_B]
+connect $request_view CLK [pin_net $request CLK]
+connect $request_view SCE [pin_net $request SCE]
+set view_successor [scan_successor $request_net]
+connect $request_view SCD $request_net
+connect $view_successor SCD $request_view_net
+
 # the bypass drives bus_rst_n from amid the cleared flops, which lie in two
 # groups, by the bus slave and 450 um south at the event toggles
 place_at $bypass [dict values $renamed]
@@ -176,7 +224,8 @@ place_at $bypass [dict values $renamed]
 set successor [scan_successor $core_up_last_net]
 connect $reset_first SCD $core_up_last_net
 connect $successor SCD $reset_last_net
-set chain_inserts [list [$core_up_last_net getName] [$reset_first getName] [$successor getName]]
+set chain_inserts [list [$core_up_last_net getName] [$reset_first getName] [$successor getName] \
+  [$request_net getName] [$request_view getName] [$view_successor getName]]
 
 # legalise the new and replaced cells alone
 global_connect
@@ -188,14 +237,16 @@ set out [open $report_dir/change_scan.txt w]
 puts $out [join $chain_inserts \t]
 close $out
 
-# the chains as stitched: renamed flops in their places and the reset
-# synchroniser after core_up's second stage
+# the chains as stitched: renamed flops in their places, the reset
+# synchroniser after core_up's second stage and the request's view after the
+# request
 if {![info exists ::env(FUNC_CHAINS_START)]} {
   error "FUNC_CHAINS_START names no scan chain file"
 }
 set after [dict create]
 dict set after u_ahb_slave.u_core_up_sync.stage2\$_DFF_P_ \
   [list {u_bus_reset.stage1$_DFF_PN0_} {u_bus_reset.stage2$_DFF_PN0_}]
+dict set after u_ahb_slave.access_request\$_DFF_PN0_ [list {u_ahb_slave.request_seen$_DFF_PN0_}]
 set in [open $::env(FUNC_CHAINS_START)]
 set out [open $build_dir/scan_chains.txt w]
 set inserted 0
@@ -217,8 +268,8 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
-if {$inserted != 2} {
-  error "$inserted new flops put into the chain file, not 2"
+if {$inserted != 3} {
+  error "$inserted new flops put into the chain file, not 3"
 }
 
 read_spefs before

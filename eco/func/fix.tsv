@@ -10,6 +10,7 @@ removed	u_register_file.u_event_sync.stage1\[2\]$_DFF_P_	sky130_fd_sc_hd__sdfxtp
 added	eco21_rst_n_tap	sky130_fd_sc_hd__clkbuf_2	rst_n and test_mode to the bus side
 added	eco21_test_mode_tap	sky130_fd_sc_hd__buf_8	rst_n and test_mode to the bus side
 added	u_ahb_slave.access_request$_DFF_PN0_	sky130_fd_sc_hd__sdfrtp_1	cleared by the core's reset
+added	u_ahb_slave.request_seen$_DFF_PN0_	sky130_fd_sc_hd__sdfrtp_1	the transfer state's view of the cleared request
 added	u_ahb_slave.u_acknowledge_sync.stage1$_DFF_PN0_	sky130_fd_sc_hd__sdfrtp_2	cleared by the core's reset
 added	u_ahb_slave.u_core_up_sync.stage1$_DFF_PN0_	sky130_fd_sc_hd__sdfrtp_1	cleared by the core's reset
 added	u_bus_reset.stage1$_DFF_PN0_	sky130_fd_sc_hd__sdfrtp_1	rst_n synchronised on hclk

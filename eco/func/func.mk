@@ -160,3 +160,8 @@ signoff-func: func func-checks func-scan-shift func-xprop func-proof func-bench 
 func-picture: $(FUNC_LAYOUT)/final.odb
 	LAYOUT_DIR=$(abspath $(FUNC_LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit $(COMPACT_FLOW)/picture.tcl
 	cp $(FUNC_LAYOUT)/pictures/final.png doc/layout_2_1.png
+
+# the proofs of the handshake and the bench checks of release 2.1, each
+# failing on release 1.2
+include eco/func/proofs.mk
+include eco/func/bench.mk

@@ -9,7 +9,15 @@ diff -ruN a/rtl/ahb_slave.v b/rtl/ahb_slave.v
  
    input  wire        hsel,
    input  wire [15:0] haddr,
-@@ -47,17 +48,21 @@
+@@ -38,6 +39,7 @@
+ 
+   reg  [2:0]  state;
+   reg  [3:0]  settle;
++  reg         request_seen;
+   reg         pending_write;
+   reg  [15:2] pending_address;
+   reg  [15:2] request_address;
+@@ -47,17 +49,21 @@
    wire        acknowledge_hclk;
  
    // crossings from the core. The handshake is not cut by hresetn, so these
@@ -36,7 +44,34 @@ diff -ruN a/rtl/ahb_slave.v b/rtl/ahb_slave.v
      .d(core_up),
      .q(core_up_hclk)
    );
-@@ -148,14 +153,19 @@
+@@ -71,6 +77,17 @@
+     end
+   end
+ 
++  // bus_rst_n clears the request asynchronously to hclk, so the transfer
++  // state sees the request through a flop of its own, as it sees the
++  // synchronisers
++  always @(posedge hclk or negedge hresetn) begin
++    if (!hresetn) begin
++      request_seen <= 1'b0;
++    end else begin
++      request_seen <= access_request;
++    end
++  end
++
+   // address phase decode
+   wire transfer          = hsel & hready & htrans[1];
+   wire word_transfer     = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
+@@ -78,7 +95,7 @@
+   wire register_mapped   = ~haddr[5] & (haddr[4:2] <= 3'd4);
+   wire register_writable = (haddr[4:2] == 3'd1) | (haddr[4:2] == 3'd2);
+   wire register_legal    = register_mapped & (~hwrite | register_writable);
+-  wire settled           = settle[3] & ~access_request;
++  wire settled           = settle[3] & ~request_seen;
+   wire core_ready        = settled & core_up_hclk & ~acknowledge_hclk;
+ 
+   // transfer state and response
+@@ -148,14 +165,19 @@
      end
    end
  
