@@ -41,8 +41,11 @@ def before_end(path, text, added):
     return text.rstrip()[:-len("endmodule")] + added + "\nendmodule\n"
 
 
-def prove(name, files, top, note="", mode="prove", engine="abc pdr", multiclock=False, depth=20, timeout=300):
-    """Writes the files and runs the prover: 0 on PASS, 1 on FAIL, 2 when it gives no verdict."""
+def prove(name, files, top, note="", mode="prove", engine="abc pdr", multiclock=False, depth=20, timeout=300,
+          script=None):
+    """Writes the files and runs the prover: 0 on PASS, 1 on FAIL, 2 when it gives no verdict.
+
+    script, when given, replaces the job's reading of the files and its prep."""
     work = os.path.join(ROOT, "build", "mutants", name)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
@@ -55,8 +58,10 @@ def prove(name, files, top, note="", mode="prove", engine="abc pdr", multiclock=
         # the prover's trace of a multiclock model does not replay, so a failure is reported without one
         job += "multiclock on\naigsmt none\n"
     job += f"\n[engines]\n{engine}\n\n[script]\n"
-    job += "".join(f"read -formal {file_name}\n" for file_name in files)
-    job += f"prep -top {top}\n\n[files]\n" + "".join(f"{file_name}\n" for file_name in files)
+    if script is None:
+        script = [f"read -formal {file_name}" for file_name in files] + [f"prep -top {top}"]
+    job += "".join(f"{line}\n" for line in script)
+    job += "\n[files]\n" + "".join(f"{file_name}\n" for file_name in files)
     with open(os.path.join(work, f"{name}.sby"), "w") as handle:
         handle.write(job)
 
