@@ -41,6 +41,20 @@ genoa_lre_eco,setup_slack_ns,0.539302
 genoa_lre_eco,synth_cells,23258
 genoa_lre_eco,timed_endpoints,34180
 genoa_lre_eco,wire_length_um,2.15222e+06
+genoa_lre_func,bench_post_match_cycles,8762
+genoa_lre_func,cell_area_um2,475780
+genoa_lre_func,core_area_um2,4.49444e+06
+genoa_lre_func,die_area_um2,4.5906e+06
+genoa_lre_func,excepted_endpoints,3469
+genoa_lre_func,exceptions,21
+genoa_lre_func,hold_slack_ns,0.024884
+genoa_lre_func,max_delays_ns,12.5
+genoa_lre_func,period_ns,12.5
+genoa_lre_func,power_mw,118.368
+genoa_lre_func,setup_slack_ns,0.398799
+genoa_lre_func,synth_cells,22908
+genoa_lre_func,timed_endpoints,34339
+genoa_lre_func,wire_length_um,2.09469e+06
 genoa_lre_metal,bench_post_match_cycles,8762
 genoa_lre_metal,cell_area_um2,464091
 genoa_lre_metal,core_area_um2,5.75752e+06
