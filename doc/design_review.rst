@@ -486,3 +486,95 @@ locks and ``[frozen]``.
 The review's figures for P4 were corrected by the proofs: breaking the
 power-up rule costs a late ``core_up`` and a false interrupt bit, not a
 spurious access. The rule and the errata entry stand as planned.
+
+Seventh review: release 2.1, a functional ECO on release 2.0
+------------------------------------------------------------
+
+The plan for release 2.1 (the bus side's handshake registers cleared by the
+core's reset through a reset synchroniser on ``hclk``, put into release
+2.0's routed layout by an ECO on all layers) was checked by reading it
+against the requirements, the bus slave, bus registers and core registers
+with release 1.2's patch, the interface's resets and errata sections, the
+verification plan's items on the power-up and ``rst_n``-free proofs, the
+common constraints, the release 2.0 flow and run record, and the sign-off
+command's rules on ``[frozen]``, equivalence and locks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, status
+   * - Q1
+     - The clear is asynchronous to ``hclk`` and reaches multi-bit bus logic.
+       A core read waits in the request state as the synchronised
+       acknowledge rises, and ``rst_n`` falls just before the next ``hclk``
+       edge: the state bits, ``hresp``, the error capture and the read-data
+       flops each see their input change inside the setup window. An
+       IDLE-looking state with ``hreadyout`` low hangs the bus until
+       ``hresetn``, an error state with ``hresp`` low ends the access OKAY
+       with register-file data, and a ``core_up`` history that takes the new
+       value while ``IRQ_STATUS`` misses it never sets
+       ``IRQ_STATUS.core_reset``. Proofs with ideal flops cannot see this,
+       and the sign-off command does not judge reset-domain crossings.
+     - high
+     - Every register that the clear does not reset sees a cleared register
+       through one flop of its own on ``hclk``. The planned flops beside or
+       behind the synchronisers' second stages each failed a locked check
+       (specification, *Release 2.1*), so the clear resets the first stages
+       alone and the second stages, which keep no reset, are those flops;
+       the request register, which the clear resets, is seen by the
+       transfer state through a flop of its own (``request_seen``), which
+       the per-flop proof showed to be needed. The proofs let each
+       receiving flop take the old or the new value at the edge where the
+       clear lands.
+     - ``tests/errata/core_reset.py`` (``make func-proof``): every check
+       holds on release 2.1 and fails on the variants with both stages of
+       the synchronisers cleared or with the state reading the request
+       directly
+   * - Q2
+     - The planned bench checks cannot fail on release 1.2. With every
+       register without reset at 0, release 1.2 starts as release 2.1 does;
+       with all at 1 the acknowledge drops the request at the first edge and
+       the toggles flush before events are trusted. The ``IRQ_STATUS``
+       erratum needs a mix of values, and the two-requests case needs a core
+       clock that slows after start-up.
+     - medium
+     - Each bench check is built from a proof's counterexample on release
+       1.2 (each register bit's power-up value, the clock-edge schedule, the
+       ``hresetn`` edge) and is seen to fail on release 1.2's copy. The
+       interface gives when ``BUS_STATUS.core_up`` first reads 1 after a
+       late ``hclk`` start.
+     - ``make func-bench``: release 2.1's bench patch fails on release
+       1.2's copy in its new checks alone and passes on release 2.1's
+   * - Q3
+     - Stitching the new flops into the nearest chain can add clock-domain
+       changes without lockup latches: the nearest link to the bus slave may
+       be a ``clk`` flop of the core registers, and a short-tree ``hclk``
+       flop driving a ``clk`` scan input can miss hold in shift at ff.
+     - low
+     - The new flops join the ``hclk`` piece of a chain beside the bus
+       slave's flops (the reset synchroniser after ``core_up``'s second
+       stage, ``request_seen`` after the request); the chains keep four
+       lockup latches.
+     - the scan check (chain lengths, lockup latches), the shift simulation
+       and the shift-mode hold of release 2.1's sign-off
+   * - Q4
+     - The hold aim named the worst path of release 2.0 (+0.025 ns into a
+       verify lane's scan input), which lies outside what the ECO may touch.
+     - low
+     - The aim of +0.05 ns applies to the new and changed paths; the rest
+       stays as release 2.0 built it, at least 0, with the worst path listed.
+     - ``make func-paths`` (setup and hold through every changed net on the
+       extracted layout) and release 2.1's sign-off hold figure at ff
+   * - Q5
+     - The configuration had no bounds of its own on the change, while
+       releases 1.0 to 1.2 bound theirs.
+     - low
+     - Goals on ``cells_added``, ``cells_removed``, ``cells_moved`` and
+       ``nets_rerouted`` from the fix's list (``eco/func/fix.tsv``).
+     - the goals item of release 2.1's sign-off, and the change check's
+       comparison of the changed instances with the fix's list

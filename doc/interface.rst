@@ -404,11 +404,22 @@ Resets
      - a transfer in the first ``hclk`` cycle after ``hresetn`` rises is
        served, with wait states if it reaches the core
 
-From release 1.2 on, the bus slave's request register and request fields
+In releases 1.2 and 2.0 the bus slave's request register and request fields
 and the synchronisers between the bus side and the core have no reset. They
 are brought to a known state at power-up while ``rst_n`` is low, so ``hclk``
 must run for at least three cycles while ``rst_n`` is low after power-up.
 The errata table gives what happens when it does not.
+
+From release 2.1 on, ``rst_n`` also clears the request register and the
+first stage of each synchroniser from the core, through a reset synchroniser
+on ``hclk``, and no rule on ``hclk`` applies. ``hresetn`` still does not cut
+the handshake, and the request fields keep no reset. After ``rst_n`` falls the
+bus side sees the core down from the next ``hclk`` edge, and a core access
+ends with ERROR. When ``hclk`` starts only after ``rst_n`` has risen and the
+core is up, ``BUS_STATUS.core_up`` reads 1 from the fourth ``hclk`` edge on,
+and a core access made before that ends with ERROR. In that case, if
+``hresetn`` is released by the first ``hclk`` edge, ``IRQ_STATUS.core_reset``
+may read 1, which marks the power-up as a core reset; the event bits stay 0.
 
 Errata
 ------
@@ -417,8 +428,11 @@ Releases 1.0 and 1.1 carry two errata that release 1.2 fixes in metal. The
 figures come from a simulation of the bus slave and core registers and from
 the bench checks that release 1.2 adds, each of which fails on release 1.1.
 Releases 1.2 and 2.0 carry a third, at power-up, that the model-checker
-proofs of the power-up rule show (``tests/errata/power_up.py``); a fix in
-the RTL is left to a later functional release.
+proofs of the power-up rule show (``tests/errata/power_up.py``), and every
+release up to 2.0 a fourth, after a core reset with ``hclk`` stopped, that
+the proofs with ``rst_n`` free show (``tests/errata/core_reset.py``). Release
+2.1 fixes both in the RTL, by a functional ECO on release 2.0, and the bench
+checks that it adds fail on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +475,19 @@ the RTL is left to a later functional release.
        power-up; where that cannot be arranged, write 1 to every
        ``IRQ_STATUS`` bit once ``BUS_STATUS.core_up`` reads 1, before
        enabling interrupts
-     - open
+     - 2.1
+   * - core reset with ``hclk`` stopped
+     - the bus side keeps its view of ``core_up`` from before the reset, so
+       it can raise a request for a waiting access on that stale view, and
+       the core can take two requests as one: one access is served twice or
+       takes another's response
+     - ``rst_n`` is pulsed while ``hclk`` is stopped, with a core access
+       waiting or in progress, and ``clk`` falls behind ``hclk`` after the
+       core's start-up; releases 1.0 to 2.0
+     - keep ``hclk`` running for at least three cycles while ``rst_n`` is
+       low at every core reset, as at power-up (by the same argument as the
+       power-up rule; the proofs do not cover it)
+     - 2.1
 
 Scan
 ----

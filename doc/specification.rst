@@ -1104,3 +1104,96 @@ a banned-cell check of every stage's DEF, the clock report against a 3.9 ns
 aim and a 0.7 ns skew, the scan shift and the four-state check of the copy.
 ``make compact-check-test`` shows the floorplan check failing on the frozen
 placement and the clock aim failing on reports past it.
+
+Release 2.1: functional ECO on release 2.0
+------------------------------------------
+
+Release 2.1 is release 2.0 with the bus-to-core handshake cleared by the
+core's reset. The change is made in release 2.0's routed layout by an ECO on
+all layers, not by a new build, and releases 1.0 to 2.0 rebuild unchanged.
+The RTL is release 1.2's copy with one more patch
+(``eco/func/patches/rtl.patch``), applied by make to a copy of its own.
+
+Function
+~~~~~~~~
+
+A reset synchroniser of ``rst_n`` on ``hclk`` (``u_bus_reset``) gives
+``bus_rst_n``: asserted with ``rst_n``, released on the second ``hclk`` edge
+after ``rst_n`` rises, and taken from the pin in test mode, like the core's
+and the pixel side's synchronisers. It clears these registers, which have no
+reset in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - module
+     - reset in 1.2
+     - reset in 2.1
+   * - ``access_request``
+     - bus slave
+     - none
+     - ``bus_rst_n``
+   * - ``u_acknowledge_sync.stage1``, ``u_core_up_sync.stage1``
+     - bus slave
+     - none
+     - ``bus_rst_n``
+   * - ``u_event_sync.stage1[2:0]``
+     - bus registers
+     - none
+     - ``bus_rst_n``
+
+The second stages of the three synchronisers keep no reset, and ``hresetn``
+still does not cut the handshake. The clear is asynchronous to ``hclk``, so
+it is a reset-domain crossing wherever a cleared register feeds one that
+``bus_rst_n`` does not clear. Each first stage feeds only its second stage,
+which takes a clear that lands at an edge as one bit and passes it on at the
+next edge, so the state bits, ``hresp``, the response capture, the event
+logic and ``irq`` all see the same value. The request register reads the
+second stages as in release 1.2, and is cleared itself. The event toggles
+still take one stage more than ``core_up``, so a clear never counts as an
+event.
+
+While the core is in reset the bus side sees ``core_up`` low from the first
+``hclk`` edge after ``rst_n`` falls, with or without ``hclk`` running in
+between. The request is held low until ``bus_rst_n`` is released, by which
+time ``core_up_hclk`` shows the clear, so no request is raised on a stale
+view of ``core_up`` and a core access in progress ends with ERROR. The power-up
+rule of releases 1.2 and 2.0 is not needed from release 2.1 on.
+
+The plan for this release put two new flops, reset by ``hresetn``, between the
+cleared synchronisers and the rest of the bus side. Both ways of placing them
+failed a locked check. Behind the second stages they add one ``hclk`` cycle
+to every core access, and the locked bench's ``overrun`` run, which times
+``STATUS`` reads against core edges, fails on that copy. Beside the second
+stages, fed by the first, each first stage feeds two flops, which the
+sign-off command's crossings check fails. Clearing the first stages alone
+keeps release 1.2's handshake timing and a single flop behind every first
+stage.
+
+ECO stage
+~~~~~~~~~
+
+The stages run on release 2.0's routed database as ``make compact`` rebuilds
+it, each from the one before, and each is scripted (``eco/func``):
+
+- ``before`` reads release 2.0, writes its cells and nets and extracts it.
+- ``change`` replaces each cleared flop by the resettable scan flop of its
+  drive under release 2.1's register name, in its place or the next free
+  site, with its connections and chain link kept and its reset on
+  ``bus_rst_n``. It adds the reset synchroniser beside the bus slave, with its
+  tie and bypass, the bypass amid the two groups of cleared flops (by the bus
+  slave, and 450 um south at the event toggles). ``rst_n`` and ``test_mode``
+  reach the bus side through buffers of their own at the far end of their
+  nets, so that the long new branches load no net of release 2.0. The
+  synchroniser's two flops follow ``core_up``'s second stage in the ``hclk``
+  piece of its chain. Only new and replaced cells are legalised.
+- ``repair`` buffers the new branches for slew and capacitance and repairs
+  setup and hold on paths through the changed nets. No path of release 2.0
+  misses, so no other cell is resized or moved.
+- ``route`` removes the wires of the changed nets and routes them with the
+  rest of the routing kept, then ``final`` adds fillers and metal fill,
+  writes the changed-instance list and extracts the layout.
+
+The core clock tree is untouched. The ``hclk`` tree gains the two flops of the
+reset synchroniser as sinks on the request's leaf.

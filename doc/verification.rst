@@ -1157,15 +1157,13 @@ Weaknesses
   25 and 12.5 ns pass on release 1.1, while an earlier version of the check
   failed at 37.5 ns too. The free-clock proof covers every ratio.
 * The proofs of release 1.2 (``tests/errata``) hold with the core reset once
-  at power-up. With ``rst_n`` free as well, the stale-response proof and the
-  free-clock ``core_error`` proof fail on both releases: a core reset while
-  ``hclk`` is stopped for the core's start-up, a request raised on the bus
-  side's old view of ``core_up`` while it is still in the first stage of the
-  core's request synchroniser, and a core clock that then falls behind
-  ``hclk`` let the core take two requests as one. This lies outside the
-  ``hresetn`` rule and no bench run reaches it; whether it can happen at
-  fixed clock ratios was not settled (a bounded search gave no verdict in
-  15 minutes). It stays listed for a later release.
+  at power-up. With ``rst_n`` free as well they fail on every release up to
+  2.0: a core reset while ``hclk`` is stopped, a request raised on the bus
+  side's old view of ``core_up``, and a core clock that then falls behind
+  ``hclk`` let the core take two requests as one. The proofs of release 2.1
+  (``tests/errata/core_reset.py``) show it with a trace on release 1.2 and
+  hold on release 2.1, which fixes it (the interface's Errata); for releases
+  1.2 and 2.0 it stays open, with the power-up rule's workaround.
 * The proofs take the synchronisers as ideal flops, and liveness (that the
   first access after ``hresetn`` is served) is not proved; the bench checks
   it at each clock setting.
@@ -1225,3 +1223,112 @@ its own layout by ``make compact-checks``, each with its bad input.
    * - scan shift and four-state reset check
      - as for the frozen layout, on release 2.0's netlist and the copy's RTL
      - as for the frozen layout
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 keeps release 1.2's locked bench (``tb/`` and the release 1.2
+bench patch) as it is, and adds checks of its own in a bench patch applied to
+release 2.1's copy (``eco/func/patches/tb.patch``), at the end of the
+``reset_core`` run. Each check is built from a proof's trace on release 1.2
+and reaches the trace's register values through the ports, because the bench
+may not reach inside the design: earlier traffic leaves them in place, then
+``hclk`` is held and ``rst_n`` pulsed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - stimulus
+     - fails on release 1.2 with
+   * - power-up with ``hclk`` started after ``rst_n`` rose, event toggle at 1
+     - the request at 0, ``core_up``'s synchroniser at 1, the result toggle
+       at 1, ``hresetn`` released for the first ``hclk`` edge; reads of
+       ``BUS_STATUS`` at every edge and of ``IRQ_STATUS`` (event bits)
+     - ``BUS_STATUS.core_up`` reads 1 from edge 1 instead of 4, and
+       ``IRQ_STATUS.result`` set with no core event
+   * - power-up with ``hclk`` started after ``rst_n`` rose, a core request up
+     - a core read's request up when ``hclk`` stops, at ``clk`` 12.5, 25, 50
+       and 100 ns
+     - ``BUS_STATUS.core_up`` falls again after edge 1 at all four clocks
+   * - core reset with ``hclk`` stopped, then a slow core clock
+     - ``rst_n`` pulsed with ``hclk`` stopped and ``hresetn`` high, ``hclk``
+       restarted with a core write on the bus at 16 offsets from -18.75 to
+       +18.75 ns against the core's start-up, ``clk`` at 125 ns from its
+       21st edge
+     - 9 of 16 restarts go wrong: an access takes another's response, or a
+       write that ended with ERROR is made
+
+``make func-bench`` (in CI) requires release 1.2's copy with the patch to
+fail in ``reset_core`` alone, on these three messages alone, and release
+2.1's copy to pass every run. On release 2.1 ``BUS_STATUS.core_up`` first
+reads 1 in the read taken at the fourth ``hclk`` edge at all four core
+clocks, the figure that the interface gives.
+
+The proofs of release 2.1 (``tests/errata/core_reset.py``, ``make
+func-proof``, in CI) take ``rst_n``, ``hresetn`` and both clocks as free,
+every register without a reset as free at power-up, and the clear as landing
+at any time against ``hclk``: in the cycle where it lands each ``hclk`` flop
+takes either its input from before the clear or the present one. All eight
+checks hold on release 2.1 (stale response, the ``core_error`` mutant of
+``ahb_slave.v``, no access that no master made, start-up, no false event
+bit, ``IRQ_STATUS.core_reset`` on every core reset, ``hreadyout`` high again
+within 26 rounds of both clocks, one response to every access). Six fail on
+release 1.2 (``ready`` and ``response`` hold there, since release 1.2 has no
+clear), and the variants with both synchroniser stages cleared, both toggle
+stages cleared, or the transfer state reading the request directly each fail
+the checks that their hazard breaks. The proofs first found the last of
+these on the planned RTL, which the release then fixed (specification,
+*Release 2.1*).
+
+Release 2.1's layout has release 2.0's checks, run by ``make func-checks``,
+and a change check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - bad input, where
+   * - floorplan and scan, spares, banned cells, clock aim
+     - as for release 2.0, on release 2.1's layout; the spare list equal to
+       release 2.0's
+     - as for release 2.0
+   * - changes (``scripts/func_check.py changes``)
+     - the changed instances against release 2.0 equal the fix's list
+       (``eco/func/fix.tsv``): every listed cell added or removed, exactly 22
+       repair buffers, nothing else added, removed, moved, turned or resized
+     - ``tests/func/run.py`` (``make func-check-test``, in CI): an unlisted
+       cell moved, turned or resized, a listed cell missing, too many
+       repair cells
+   * - clock (``scripts/func_check.py clock``)
+     - the ``clk`` tree's cells, places, nets and sinks equal release 2.0's
+     - ``tests/func/run.py``: a tree buffer moved, a sink on another leaf;
+       a change of the ``hclk`` tree passes the ``clk`` check
+   * - changed paths (``make func-paths``)
+     - setup at ss at least 0 and hold at ff at least 0.05 ns through every
+       net whose pins differ from release 2.0's, on the extracted layout
+     - not tried on a bad input
+   * - scan shift and four-state reset check
+     - as for release 2.0, on release 2.1's netlist and the copy's RTL with
+       the new reset
+     - as for the frozen layout
+
+Weaknesses of release 2.1's checks:
+
+* The bench checks do not catch every fault of the changed lines: with the
+  first-stage clear left off the acknowledge or event synchroniser, with a
+  synchroniser's second stage cleared as well, or with ``request_seen``
+  reset to 1, the bench passes. The proofs catch the second (the variants
+  above); the first and third are covered by no test.
+* ``hresetn``'s assertion is modelled with ideal flops. A trial that also
+  resolves each flop in the cycle where ``hresetn`` falls fails the
+  stale-response proof on release 2.1: ``hresetn`` just before the edge that
+  raises a request lets the request rise while the request fields keep the
+  previous request's values, so a cut write can be made twice. Releases 1.2
+  to 2.1 share this logic; it stays open.
+* The proofs take the core's own flops as ideal, give the clocks no periods,
+  and treat the release of ``bus_rst_n`` as synchronous to ``hclk``.
+* ``IRQ_STATUS.core_reset`` after a late ``hclk`` start depends on the
+  power-up value of ``core_up``'s second stage; the bench checks the event
+  bits only.
