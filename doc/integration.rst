@@ -1525,7 +1525,7 @@ and with the spare list, the pin order and the feed-point list.
    * - power-up
      - ``hclk`` must run for at least three cycles while ``rst_n`` is low
        after power-up, as for release 1.2 (*Genoa-LRE interface*, sections
-       *Resets* and *Errata*)
+       *Resets* and *Errata*); the same holds at every core reset
 
 The port budgets, clocks, modes and constraints are those of release 1.2.
 The clock tree differs, and the views carry it: 3.839 ns of insertion delay
@@ -1536,4 +1536,44 @@ extracted). The SRAMs' timing views are typical-only, as in every release.
 compact-checks`` runs the project's checks, and ``make signoff-compact`` runs
 those, the scan shift, the four-state check and the hand-off, then the
 sign-off of ``signoff/genoa_lre_compact.toml``. ``make signoff`` signs off
-the frozen design and releases 1.0, 1.1, 1.2 and 2.0 in that order.
+the frozen design and releases 1.0, 1.1, 1.2, 2.0 and 2.1 in that order.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the bus-to-core handshake cleared by the
+core's reset (*Genoa-LRE specification*, section *Release 2.1: functional
+ECO on release 2.0*). It replaces release 2.0 in the same place: the die,
+pins, pin order and supply feed points are release 2.0's, and every cell of
+release 2.0 but the six replaced flops keeps its place. It is delivered with
+the views of *Hand-off files*, written on the updated kit by ``make
+func-handoff`` into ``build/genoa_lre_func/layout/handoff``, with release
+2.0's pin order and feed-point list, the spare list (release 2.0's spares,
+all unused) and the changed-instance list against release 2.0
+(``changed_instances.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+   * - die, pins, supplies
+     - as release 2.0
+   * - ``rst_n``
+     - also clears the bus side's half of the handshake through a reset
+       synchroniser on ``hclk``; still asynchronous in assertion, with the
+       constraints' 12.5 ns bound on its paths
+   * - power-up
+     - no rule on ``hclk``: with ``hclk`` started after ``rst_n`` rises,
+       ``BUS_STATUS.core_up`` reads 1 from the fourth ``hclk`` edge on
+       (*Genoa-LRE interface*, section *Resets*)
+   * - ``clk`` tree
+     - release 2.0's cells, places and sinks (3.839 ns, 0.451 ns at ss)
+   * - ``hclk`` tree
+     - three more sinks on one leaf
+
+The port budgets, clocks, modes and constraints are those of release 2.0.
+``make func`` builds the layout from release 2.0's, ``make func-checks`` runs
+the project's checks, and ``make signoff-func`` runs those, the proofs, the
+bench checks, the scan shift, the four-state check and the hand-off, then the
+sign-off of ``signoff/genoa_lre_func.toml``.

@@ -1150,9 +1150,16 @@ it is a reset-domain crossing wherever a cleared register feeds one that
 which takes a clear that lands at an edge as one bit and passes it on at the
 next edge, so the state bits, ``hresp``, the response capture, the event
 logic and ``irq`` all see the same value. The request register reads the
-second stages as in release 1.2, and is cleared itself. The event toggles
-still take one stage more than ``core_up``, so a clear never counts as an
-event.
+second stages as in release 1.2, and is cleared itself, so the transfer
+state sees it through a flop of its own (``request_seen``, reset by
+``hresetn``), which takes the place of the request in ``settled``. Without
+it a clear just before an ``hclk`` edge, while an acknowledge was in the
+synchroniser, let the state take the request as gone while the
+acknowledge's second stage kept the old 1, and a waiting access took the cut
+access's response (the per-flop proof found this on the first version of
+the patch). A request drops long before the next one can be raised, so the
+flop adds no wait. The event toggles still take one stage more than
+``core_up``, so a clear never counts as an event.
 
 While the core is in reset the bus side sees ``core_up`` low from the first
 ``hclk`` edge after ``rst_n`` falls, with or without ``hclk`` running in
@@ -1195,5 +1202,26 @@ it, each from the one before, and each is scripted (``eco/func``):
   rest of the routing kept, then ``final`` adds fillers and metal fill,
   writes the changed-instance list and extracts the layout.
 
-The core clock tree is untouched. The ``hclk`` tree gains the two flops of the
-reset synchroniser as sinks on the request's leaf.
+The core clock tree is untouched. The ``hclk`` tree gains three sinks on the
+request's leaf, the reset synchroniser's two flops and ``request_seen``,
+which follows the request in its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+   * - registers given a reset
+     - 6 (the request, ``u_acknowledge_sync.stage1``, ``u_core_up_sync.stage1``
+       and ``u_event_sync.stage1[2:0]``)
+   * - cells of the fix
+     - 13: the 6 replaced flops, ``request_seen``, the reset synchroniser's
+       two flops, tie and bypass, and the two source buffers
+   * - cells added, removed, moved, resized
+     - 35 (13 and 22 repair buffers), 6, 0, 0
+   * - nets with changed pins, new nets
+     - 31, 29; 81 nets rerouted, as the sign-off counts them
+   * - replaced flops' moves
+     - 0 to 16.3 um (the request, to the next row)
+   * - scan chains
+     - 8 of 753 to 756 flops, 4 lockup latches

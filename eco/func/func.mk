@@ -105,7 +105,7 @@ FUNC_HANDOFF := $(FUNC_LAYOUT)/handoff
 FUNC_STAGES := change repair route final
 FUNC_FIX := eco/func/fix.tsv
 
-.PHONY: func-checks func-clock-report func-paths func-scan-shift func-xprop func-handoff func-check-test func-picture signoff-func
+.PHONY: func-checks func-clock-report func-paths func-paths-signoff func-scan-shift func-xprop func-handoff func-check-test func-picture signoff-func
 
 func-checks: $(FUNC_GDS) $(KIT)/kit.txt func-clock-report func-paths
 	python3 scripts/check_floorplan.py --settings $(COMPACT_FLOW)/setup.tcl --def $(FUNC_DEF) --chains $(FUNC_CHAINS)
@@ -134,6 +134,12 @@ func-clock-report: $(FUNC_LAYOUT)/final.odb
 func-paths: $(FUNC_LAYOUT)/final.odb
 	$(FUNC_ENV) $(PNR_CMD) eco/func/paths.tcl > $(FUNC_LAYOUT)/paths.log 2>&1 || { tail -20 $(FUNC_LAYOUT)/paths.log; exit 1; }
 	grep '^changed paths:' $(FUNC_LAYOUT)/paths.log
+
+# the same on the sign-off's extraction, with the functional constraints
+func-paths-signoff: $(FUNC_LAYOUT)/final.odb
+	$(FUNC_ENV) FUNC_PATHS_SIGNOFF=$(abspath build/signoff/$(TOP)_func) $(PNR_CMD) eco/func/paths.tcl \
+	  > $(FUNC_LAYOUT)/paths_signoff.log 2>&1 || { tail -20 $(FUNC_LAYOUT)/paths_signoff.log; exit 1; }
+	grep '^changed paths:' $(FUNC_LAYOUT)/paths_signoff.log
 
 func-scan-shift: $(FUNC_LAYOUT)/final.odb
 	python3 tests/scan/scan_shift.py --netlist $(FUNC_LAYOUT)/final.v --chains $(FUNC_CHAINS) \

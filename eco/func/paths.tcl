@@ -4,9 +4,20 @@ source [file join [file dirname [info script]] common.tcl]
 # hold at ff through every net whose pins differ from release 2.0's
 set changed_hold_aim 0.05
 
+# after a sign-off, FUNC_PATHS_SIGNOFF names its folder, and its extraction
+# and the functional constraints are read in place of the flow's
 load_eco_stage $build_dir/final.odb
-read_spefs final
-set out [open $report_dir/final_changed_paths.rpt w]
+set report $report_dir/final_changed_paths.rpt
+if {[info exists ::env(FUNC_PATHS_SIGNOFF)]} {
+  foreach {scene corner} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+    read_spef -corner $scene $::env(FUNC_PATHS_SIGNOFF)/parasitics/$corner.spef
+  }
+  read_sdc $flow_root/constraints/genoa_lre_func.sdc
+  set report $report_dir/final_changed_paths_signoff.rpt
+} else {
+  read_spefs final
+}
+set out [open $report w]
 puts $out [join {net "setup ss" endpoint "hold ff" endpoint} \t]
 set worst_setup ""
 set worst_hold ""
