@@ -8,6 +8,9 @@ FUNC_PROOF_FAILS_1_2 := stale core-error access start-up events core-reset
 FUNC_PROOF_FAILS_CLEARED_HANDSHAKE := stale core-error core-reset ready response
 FUNC_PROOF_FAILS_CLEARED_TOGGLES := events
 FUNC_PROOF_FAILS_DIRECT_REQUEST := stale
+FUNC_PROOF_FAILS_ACK_KEPT := stale
+
+# toggles-kept and request-seen-set fail no check, so they have no list
 
 # every run is made, and the unexpected outcomes are listed at the end
 .PHONY: func-proof
@@ -31,5 +34,9 @@ func-proof: $(FUNC_SRC)/design.json $(METAL_DESIGN)
 	for check in $(FUNC_PROOF_FAILS_DIRECT_REQUEST); do \
 	  python3 tests/errata/core_reset.py --rtl $(FUNC_SRC)/rtl --variant direct-request --check $$check; \
 	  test $$? -eq 1 || failed="$$failed direct-request/$$check"; \
+	done; \
+	for check in $(FUNC_PROOF_FAILS_ACK_KEPT); do \
+	  python3 tests/errata/core_reset.py --rtl $(FUNC_SRC)/rtl --variant ack-kept --check $$check; \
+	  test $$? -eq 1 || failed="$$failed ack-kept/$$check"; \
 	done; \
 	test -z "$$failed" || { echo "func-proof: unexpected outcome in$$failed"; exit 1; }

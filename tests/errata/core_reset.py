@@ -98,6 +98,13 @@ CLEARED_TOGGLES = ("sync_2ff #(.WIDTH(3), .CLEAR_LAST(0)) u_event_sync (", "sync
 # release 2.1 with the transfer state reading the cleared request directly
 DIRECT_REQUEST = ("wire settled           = settle[3] & ~request_seen;", "wire settled           = settle[3] & ~access_request;")
 
+# release 2.1 with the clear left off the first stage of the acknowledge or
+# the toggles' synchroniser, or with hresetn setting request_seen
+ACKNOWLEDGE_KEPT = ("u_acknowledge_sync (\n    .clk(hclk),\n    .rst_n(bus_rst_n),",
+                    "u_acknowledge_sync (\n    .clk(hclk),\n    .rst_n(1'b1),")
+TOGGLES_KEPT = ("u_event_sync (\n    .clk(hclk),\n    .rst_n(bus_rst_n),", "u_event_sync (\n    .clk(hclk),\n    .rst_n(1'b1),")
+REQUEST_SEEN_SET = ("request_seen <= 1'b0;", "request_seen <= 1'b1;")
+
 # each flop of the bus side whose input changed since the last rising hclk
 # edge, in a cycle in which the clear landed, takes the input as it was just
 # after that edge or as it is now, bit by bit
@@ -612,11 +619,13 @@ def main():
     parser.add_argument("--check", choices=CHECKS, required=True,
                         help="stale response, core_error mutant, accesses a master made, core_up on time, "
                              "IRQ_STATUS events, IRQ_STATUS.core_reset, hreadyout returns high, or one response per access")
-    parser.add_argument("--variant", choices=["release", "cleared-handshake", "cleared-toggles", "direct-request"],
+    parser.add_argument("--variant", choices=["release", "cleared-handshake", "cleared-toggles", "direct-request",
+                                              "ack-kept", "toggles-kept", "request-seen-set"],
                         default="release",
                         help="on release 2.1: the RTL as it is, or with both stages cleared in the acknowledge and "
                              "core_up synchronisers, or in the toggles' synchroniser, or with the transfer state "
-                             "reading access_request in place of request_seen")
+                             "reading access_request in place of request_seen, or with no clear of the acknowledge "
+                             "synchroniser, or of the toggles' synchroniser, or with hresetn setting request_seen to 1")
     parser.add_argument("--ideal", action="store_true", help="let every flop take the new value where the clear lands")
     parser.add_argument("--rounds", type=int, default=26, help="bound of the ready check in rounds (default 26)")
     arguments = parser.parse_args()
@@ -641,6 +650,12 @@ def main():
         register = replace_once(register_path, register, *CLEARED_TOGGLES, "the toggles' synchroniser")
     if arguments.variant == "direct-request":
         slave = replace_once(slave_path, slave, *DIRECT_REQUEST, "the settled line")
+    if arguments.variant == "ack-kept":
+        slave = replace_once(slave_path, slave, *ACKNOWLEDGE_KEPT, "the acknowledge synchroniser's reset")
+    if arguments.variant == "toggles-kept":
+        register = replace_once(register_path, register, *TOGGLES_KEPT, "the toggles' synchroniser's reset")
+    if arguments.variant == "request-seen-set":
+        slave = replace_once(slave_path, slave, *REQUEST_SEEN_SET, "the reset of request_seen")
     slave = replace_once(slave_path, slave, *SLAVE_PORT, "the core_up_hclk port")
     shadow = SLAVE_SHADOW + (MUTANT_SHADOW.replace("MUTANT_CONDITION", MUTANT) if arguments.check == "core-error" else "")
     slave = before_end(slave_path, slave, shadow)
