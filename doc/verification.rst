@@ -1276,8 +1276,9 @@ bit, ``IRQ_STATUS.core_reset`` on every core reset, ``hreadyout`` high again
 within 26 rounds of both clocks, one response to every access). Six fail on
 release 1.2 (``ready`` and ``response`` hold there, since release 1.2 has no
 clear), and the variants with both synchroniser stages cleared, both toggle
-stages cleared, or the transfer state reading the request directly each fail
-the checks that their hazard breaks. The proofs first found the last of
+stages cleared, the acknowledge's first stage not cleared, or the transfer
+state reading the request directly each fail the checks that their hazard
+breaks. The proofs first found the last of
 these on the planned RTL, which the release then fixed (specification,
 *Release 2.1*).
 
@@ -1316,11 +1317,16 @@ and a change check.
 
 Weaknesses of release 2.1's checks:
 
-* The bench checks do not catch every fault of the changed lines: with the
-  first-stage clear left off the acknowledge or event synchroniser, with a
-  synchroniser's second stage cleared as well, or with ``request_seen``
-  reset to 1, the bench passes. The proofs catch the second (the variants
-  above); the first and third are covered by no test.
+* The bench checks do not catch every fault of the changed lines. In a
+  trial outside the repository the bench passed with the first-stage clear
+  left off the acknowledge or the event synchroniser, with a synchroniser's
+  second stage cleared as well, and with ``request_seen`` reset to 1. The
+  proofs catch the acknowledge without its clear and the second stages
+  cleared (variants required to fail by ``make func-proof``). No check
+  fails the other two: the event logic takes toggles only once ``core_up``'s
+  cleared synchroniser has shown the core up for three cycles, so the
+  toggles' own clear is not needed for any proved rule, and ``settle[3]``,
+  cleared by the same ``hresetn``, hides ``request_seen``'s reset value.
 * ``hresetn``'s assertion is modelled with ideal flops. A trial that also
   resolves each flop in the cycle where ``hresetn`` falls fails the
   stale-response proof on release 2.1: ``hresetn`` just before the edge that
