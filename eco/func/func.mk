@@ -91,7 +91,7 @@ func-repair: $(FUNC_LAYOUT)/repair.odb
 func-route: $(FUNC_LAYOUT)/route.odb
 func-final: $(FUNC_LAYOUT)/final.odb
 func-gds: $(FUNC_LAYOUT)/final.gds
-func: func-gds
+func: func-synth func-gds
 
 # release 2.1's own checks, each seen to fail in func-check-test or in
 # compact-check-test: floorplan and scan with the derivative's settings, the
