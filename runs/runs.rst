@@ -172,3 +172,15 @@ linked in the first column.
      - 6 tracks at the first global route, none after repair
      - 0
      - 37,234 without the spares; 1,881 spares and ties
+   * - :doc:`17_release_2_1`
+     - 16 lanes, updated kit, release 2.1 copy
+     - clean-checkout ``make signoff`` of all six layouts with
+       ``--release``: SIGNOFF PASS on the first five; release 2.1 failed
+       four items on its missing synthesis netlist, all else passed
+     - +0.068 (flow), +0.399 (sign-off)
+     - 0
+     - +0.064 (flow), +0.025 (sign-off)
+     - no global route of its own (ECO)
+     - 0
+     - 37,263 without the spares; 35 cells added, 6 removed
+
