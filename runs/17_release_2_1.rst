@@ -24,9 +24,19 @@ sign-off's ``files.synth``, which the workspace had from an earlier step
 build/genoa_lre_func/synth/genoa_lre.v``; ``record`` then missed the
 ``synth_cells`` figure). Every other item of release 2.1 passed, its layout
 items among them. ``make func`` now builds the netlist (commit
-``1040032``), and ``make signoff-func SIGNOFF_FLAGS=--release`` was started
-again in the same clone after that commit; its outcome is not part of this
-record.
+``1040032``). ``make signoff-func SIGNOFF_FLAGS=--release`` then ran again
+in the same clone at that commit, on run 17's build (not an empty one), in
+21 minutes: it built the netlist, reran release 2.1's own checks, proofs,
+bench checks and hand-off, and gave
+
+.. code-block:: text
+
+   SIGNOFF PASS genoa_lre_func: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with 81 nets rerouted, 35 cells added, setup +0.399 ns at ss, hold +0.025 ns
+at ff, 118.37 mW, bench 16.9 s of simulation, lines 99.22%, branches 98.85%,
+mutants 26 of 30 (17 of 20 in control). A clean-checkout ``make signoff`` of
+all six layouts at or after ``1040032`` has not been run.
 
 Trials before the run
 ---------------------
