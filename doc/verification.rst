@@ -1280,7 +1280,13 @@ stages cleared, the acknowledge's first stage not cleared, or the transfer
 state reading the request directly each fail the checks that their hazard
 breaks. The proofs first found the last of
 these on the planned RTL, which the release then fixed (specification,
-*Release 2.1*).
+*Release 2.1*). Two more checks hold on release 2.1 alone and show that two
+changed lines give values that are never read: ``seen-unread``
+(``request_seen``'s reset value, hidden by ``settle[3]``) and
+``toggles-flushed`` (the toggles' first stage's value from the clear, gone
+before the events are trusted). Each fails on a variant that breaks its
+rule (no wait after ``hresetn``; events trusted as soon as ``core_up``
+reads 1).
 
 Release 2.1's layout has release 2.0's checks, run by ``make func-checks``,
 and a change check.
@@ -1323,10 +1329,17 @@ Weaknesses of release 2.1's checks:
   second stage cleared as well, and with ``request_seen`` reset to 1. The
   proofs catch the acknowledge without its clear and the second stages
   cleared (variants required to fail by ``make func-proof``). No check
-  fails the other two: the event logic takes toggles only once ``core_up``'s
-  cleared synchroniser has shown the core up for three cycles, so the
-  toggles' own clear is not needed for any proved rule, and ``settle[3]``,
-  cleared by the same ``hresetn``, hides ``request_seen``'s reset value.
+  fails the other two, and two proofs of ``make func-proof`` show that
+  neither changes an output: ``toggles-flushed`` that no value of the
+  toggles' first stage from the clear reaches the event logic while it is
+  trusted (it takes toggles only once ``core_up``'s cleared synchroniser has
+  shown the core up for three cycles), and ``seen-unread`` that
+  ``settle[3]``, cleared by the same ``hresetn``, is never high while
+  ``request_seen`` holds its reset value. Each fails on its bad input
+  (``events-early``, ``settle-early``). The step from those proofs to the
+  two faults is argued, not proved by a model of both side by side
+  (``tests/errata/core_reset.py``, ``--check seen-unread`` and
+  ``--check toggles-flushed``).
 * ``hresetn``'s assertion is modelled with ideal flops. A trial that also
   resolves each flop in the cycle where ``hresetn`` falls fails the
   stale-response proof on release 2.1: ``hresetn`` just before the edge that

@@ -63,7 +63,8 @@ SLAVE_PORT = ("  output wire        core_up_hclk\n);\n",
               "  output wire        response_held,\n"
               "  output wire [31:0] response_read_data,\n"
               "  output wire        response_error,\n"
-              "  output wire        core_data\n"
+              "  output wire        core_data,\n"
+              "  output wire        settle_done\n"
               ");\n")
 
 SLAVE_SHADOW = """
@@ -72,6 +73,7 @@ SLAVE_SHADOW = """
   assign response_read_data = core_read_data;
   assign response_error = core_error;
   assign core_data = core_response;
+  assign settle_done = settle[3];
 """
 
 CORE_PORT = ("  output reg         core_up,\n",
@@ -104,6 +106,13 @@ ACKNOWLEDGE_KEPT = ("u_acknowledge_sync (\n    .clk(hclk),\n    .rst_n(bus_rst_n
                     "u_acknowledge_sync (\n    .clk(hclk),\n    .rst_n(1'b1),")
 TOGGLES_KEPT = ("u_event_sync (\n    .clk(hclk),\n    .rst_n(bus_rst_n),", "u_event_sync (\n    .clk(hclk),\n    .rst_n(1'b1),")
 REQUEST_SEEN_SET = ("request_seen <= 1'b0;", "request_seen <= 1'b1;")
+
+# release 2.1 with the core accesses' four-cycle wait after hresetn cut to
+# none, or with the events trusted as soon as core_up reads 1; each must
+# fail the check that rests on it
+SETTLE_EARLY = ("settle <= 4'b0000;", "settle <= 4'b1111;")
+EVENTS_EARLY = ("wire       events_trusted = core_up_hclk & core_up_delayed & core_up_settled;",
+                "wire       events_trusted = core_up_hclk;")
 
 # each flop of the bus side whose input changed since the last rising hclk
 # edge, in a cycle in which the clear landed, takes the input as it was just
@@ -291,6 +300,7 @@ BUS_RESET
   wire [31:0] response_read_data;
   wire        response_error;
   wire        core_data;
+  wire        settle_done;
   wire        request_taken;
   wire        request_decoded;
   wire        decoding;
@@ -329,7 +339,8 @@ BUS_RST_N    .hsel(hsel),
     .response_held(response_held),
     .response_read_data(response_read_data),
     .response_error(response_error),
-    .core_data(core_data)
+    .core_data(core_data),
+    .settle_done(settle_done)
   );
 
   core_registers u_core_registers (
@@ -370,6 +381,7 @@ BUS_RESET = """  wire bus_rst_n;
 
 REGISTER_FILE = """  wire [31:0] register_read_data;
   wire [3:0]  status_value;
+  wire        events_trusted;
 
   register_file u_register_file (
     .hclk(hclk),
@@ -384,7 +396,8 @@ BUS_RST_N    .register_index(register_index),
     .event_drop_toggle(event_drop_toggle),
     .pixel_drops_gray(16'd0),
     .irq(),
-    .status_value(status_value)
+    .status_value(status_value),
+    .events_trusted_now(events_trusted)
   );
 """
 
@@ -509,13 +522,82 @@ EVENTS_CHECK = """  reg [2:0] last_toggles = 3'b000;
   end
 """ for bit, kind in enumerate(["result", "frame_skipped", "result_dropped"]))
 
+# request_seen's reset value is never read: the transfer state reads
+# request_seen only through settled, which needs settle[3], and settle[3]
+# never reads 1 while request_seen still holds the value that hresetn gave it.
+# hresetn setting request_seen to 1 in place of 0 therefore changes no output
+# (the variant request-seen-set). The mark follows request_seen's own reset
+# and its first load on hclk
+SEEN_CHECK = """  reg reset_value_held;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      reset_value_held <= 1'b1;
+    else
+      reset_value_held <= 1'b0;
+  end
+
+  always @(*)
+    if (settle_done)
+      reset_value_never_read: assert (!reset_value_held);
+"""
+
+# the toggles' first stage gives the event logic nothing from before or
+# during the clear while the events are trusted: a mark that the clear sets
+# follows the value through the second stage, toggle_delayed and toggle_last
+# (cleared with those two by hresetn), and no mark is left on them while
+# events_trusted is high. The value that bus_rst_n gives the first stage
+# therefore changes no output. The variant toggles-kept, whose first stage
+# keeps sampling through the clear, differs from 2.1 only in marked values
+# by the marks' rules; that step is argued here, and not proved
+FLUSH_CHECK = """  reg first_marked;
+  reg second_marked = 1'b0;
+  reg delayed_marked;
+  reg last_marked;
+
+  always @(posedge hclk or negedge bus_rst_n) begin
+    if (!bus_rst_n)
+      first_marked <= 1'b1;
+    else
+      first_marked <= 1'b0;
+  end
+
+  always @(posedge hclk)
+    second_marked <= first_marked;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      delayed_marked <= 1'b0;
+      last_marked <= 1'b0;
+    end else begin
+      delayed_marked <= second_marked;
+      last_marked <= delayed_marked;
+    end
+  end
+
+  always @(*)
+    if (events_trusted)
+      clear_flushed: assert (!delayed_marked && !last_marked);
+"""
+
+# the register file's shadow output of events_trusted
+REGISTER_TRUST_PORT = ("  output wire [3:0]  status_value\n);\n",
+                       "  output wire [3:0]  status_value,\n"
+                       "  output wire        events_trusted_now\n"
+                       ");\n")
+REGISTER_TRUST_SHADOW = """  assign events_trusted_now = events_trusted;
+"""
+
 EVENT_INPUTS = """  (* anyseq *) wire        result_valid;
   (* anyseq *) wire        frame_skipped_bad;
   (* anyseq *) wire        frame_skipped_overrun;
   (* anyseq *) wire        result_dropped;
 """
 
-CHECKS = ["stale", "core-error", "access", "start-up", "events", "core-reset", "ready", "response"]
+CHECKS = ["stale", "core-error", "access", "start-up", "events", "core-reset", "ready", "response",
+          "seen-unread", "toggles-flushed"]
+# the checks that rest on lines only release 2.1 has
+CHECKS_2_1 = ["seen-unread", "toggles-flushed"]
 
 
 def source(directory, name):
@@ -530,8 +612,10 @@ def between(text, start, end, what):
     return start + text.split(start)[1].split(end)[0]
 
 
-def resolved_model(name, files, top, ideal):
-    """Flattens the model and resolves every flop of the hclk domain per bit; gives the model as RTLIL."""
+def resolved_model(name, files, top, ideal, minimum=8):
+    """Flattens the model and resolves every flop of the hclk domain per bit; gives the model as RTLIL.
+
+    minimum is the least number of hclk flops that the check keeps after unused logic is removed."""
     work = os.path.join(ROOT, "build", "mutants", name)
     os.makedirs(work, exist_ok=True)
     for file_name, text in files.items():
@@ -545,7 +629,7 @@ proc
 flatten
 opt_clean
 select -assert-none {flops} t:$dff t:$adff %u %d
-select -assert-min 8 {flops}
+select -assert-min {minimum} {flops}
 tee -o resolved.txt select -list {flops}
 techmap -max_iter 1 -map resolve.v {flops}
 write_rtlil model.il
@@ -575,15 +659,19 @@ tee -o registers.txt select -list c:$flatten* t:$dff t:$adff t:$ff %u %u %i %co:
     return model[:-len("end")] + connects + "end\n", registers, resolved
 
 
-def write_counterexample(name, registers):
-    """Writes the initial value of every register bit, and the clock, reset, transfer and event steps of the replayed trace."""
+def write_counterexample(name, registers, bus_read=True):
+    """Writes the initial value of every register bit, and the clock, reset, transfer and event steps of the replayed trace.
+
+    bus_read is False for a check that reads no bus signal, whose model keeps none of them."""
     run = os.path.join(ROOT, "build", "mutants", name, name)
     trace = os.path.join(run, "engine_0", "trace.vcd")
     signals = ["clk", "hclk", "rst_n", "hresetn", "clear_landed"]
     bus = ["hsel", "hready", "htrans", "hwrite", "hsize", "haddr", "hwdata"]
     events = ["result_valid", "frame_skipped_bad", "frame_skipped_overrun", "result_dropped"]
     rows = power_up.read_trace(trace, set(registers + signals + bus + events))
-    if len(rows) < 2 or not all(signal in rows[0] for signal in signals + bus):
+    # a check that reads no bus signal keeps neither the bus nor the core clock
+    needed = signals + bus if bus_read else [signal for signal in signals if signal != "clk"]
+    if not rows or not all(signal in rows[0] for signal in needed):
         raise Failure(f"the trace {trace} lacks the clocks, resets or bus signals")
     lines = [f"{name}: {len(rows)} steps of the trace {trace}", "", "initial value of each register"]
     lines += [f"  {register} = {rows[0][register]}" for register in registers if register in rows[0]]
@@ -592,18 +680,18 @@ def write_counterexample(name, registers):
     for step in range(1, len(rows)):
         before, now = rows[step - 1], rows[step]
         changes = [f"{signal} {'rises' if now[signal] == '1' else 'falls'}" for signal in signals[:4]
-                   if before[signal] != now[signal]]
+                   if signal in now and before[signal] != now[signal]]
         if before["hclk"] == "0" and now["hclk"] == "1":
             if before["clear_landed"] == "1":
                 changes.append("rst_n fell in the cycle that this edge ends, and each resolved flop took either value")
             if write_phase:
                 changes.append(f"hwdata 0x{int(before['hwdata'], 2):08x}")
             write_phase = False
-            if before["hsel"] == "1" and before["hready"] == "1" and before["htrans"][0] == "1":
+            if bus_read and before["hsel"] == "1" and before["hready"] == "1" and before["htrans"][0] == "1":
                 kind = "write" if before["hwrite"] == "1" else "read"
                 changes.append(f"transfer {kind} 0x{int(before['haddr'], 2):04x} hsize {int(before['hsize'], 2)}")
                 write_phase = kind == "write"
-        if before["clk"] == "0" and now["clk"] == "1":
+        if before.get("clk") == "0" and now.get("clk") == "1":
             changes += [event for event in events if before.get(event) == "1"]
         if changes:
             lines.append(f"  {step:4d}  " + ", ".join(changes))
@@ -618,14 +706,18 @@ def main():
     parser.add_argument("--rtl", required=True, help="RTL folder of release 1.2 or 2.1")
     parser.add_argument("--check", choices=CHECKS, required=True,
                         help="stale response, core_error mutant, accesses a master made, core_up on time, "
-                             "IRQ_STATUS events, IRQ_STATUS.core_reset, hreadyout returns high, or one response per access")
+                             "IRQ_STATUS events, IRQ_STATUS.core_reset, hreadyout returns high, one response per access, "
+                             "request_seen's reset value never read (2.1), or the toggles' first-stage value from the "
+                             "clear never trusted (2.1)")
     parser.add_argument("--variant", choices=["release", "cleared-handshake", "cleared-toggles", "direct-request",
-                                              "ack-kept", "toggles-kept", "request-seen-set"],
+                                              "ack-kept", "toggles-kept", "request-seen-set",
+                                              "settle-early", "events-early"],
                         default="release",
                         help="on release 2.1: the RTL as it is, or with both stages cleared in the acknowledge and "
                              "core_up synchronisers, or in the toggles' synchroniser, or with the transfer state "
                              "reading access_request in place of request_seen, or with no clear of the acknowledge "
-                             "synchroniser, or of the toggles' synchroniser, or with hresetn setting request_seen to 1")
+                             "synchroniser, or of the toggles' synchroniser, or with hresetn setting request_seen to 1, "
+                             "or with no wait after hresetn, or with the events trusted as soon as core_up reads 1")
     parser.add_argument("--ideal", action="store_true", help="let every flop take the new value where the clear lands")
     parser.add_argument("--rounds", type=int, default=26, help="bound of the ready check in rounds (default 26)")
     arguments = parser.parse_args()
@@ -640,6 +732,8 @@ def main():
     check_lines(core_path, core, power_up.CORE_PATTERN, power_up.CORE_LINES)
     check_lines(core_path, core, power_up.EVENT_PATTERN, power_up.EVENT_LINES)
     check_lines(register_path, register, REGISTER_PATTERN, REGISTER_LINES[release])
+    if arguments.check in CHECKS_2_1 and release != "2.1":
+        raise Failure(f"the check {arguments.check} rests on lines of release 2.1, and {arguments.rtl} is release 1.2")
     if arguments.variant != "release" and release != "2.1":
         raise Failure(f"the variant {arguments.variant} is one of release 2.1, and {arguments.rtl} is release 1.2")
 
@@ -656,17 +750,22 @@ def main():
         register = replace_once(register_path, register, *TOGGLES_KEPT, "the toggles' synchroniser's reset")
     if arguments.variant == "request-seen-set":
         slave = replace_once(slave_path, slave, *REQUEST_SEEN_SET, "the reset of request_seen")
+    if arguments.variant == "settle-early":
+        slave = replace_once(slave_path, slave, *SETTLE_EARLY, "the reset of settle")
+    if arguments.variant == "events-early":
+        register = replace_once(register_path, register, *EVENTS_EARLY, "events_trusted")
     slave = replace_once(slave_path, slave, *SLAVE_PORT, "the core_up_hclk port")
     shadow = SLAVE_SHADOW + (MUTANT_SHADOW.replace("MUTANT_CONDITION", MUTANT) if arguments.check == "core-error" else "")
     slave = before_end(slave_path, slave, shadow)
     core = replace_once(core_path, core, *CORE_PORT, "the core_up port")
     core = before_end(core_path, core, CORE_SHADOW)
     register = replace_once(register_path, register, *power_up.REGISTER_PORT, "the irq port")
-    register = before_end(register_path, register, power_up.REGISTER_SHADOW)
+    register = replace_once(register_path, register, *REGISTER_TRUST_PORT, "the status_value port")
+    register = before_end(register_path, register, power_up.REGISTER_SHADOW + REGISTER_TRUST_SHADOW)
 
     harness = HARNESS.replace("GRANT\n", "  wire        bus_kt_grant = 1'b1;\n" if arguments.check == "ready"
                               else "  (* anyseq *) wire        bus_kt_grant;\n")
-    uses_register_file = arguments.check in ("events", "core-reset")
+    uses_register_file = arguments.check in ("events", "core-reset", "toggles-flushed")
     harness = harness.replace("REGISTER_FILE\n", REGISTER_FILE if uses_register_file else NO_REGISTER_FILE)
     harness = harness.replace("BUS_RESET\n", BUS_RESET if release == "2.1" else "")
     harness = harness.replace("BUS_RST_N", "    .bus_rst_n(bus_rst_n),\n" if release == "2.1" else "")
@@ -687,6 +786,10 @@ def main():
         check = READY_CHECK.replace("LIMIT", str(arguments.rounds))
     elif arguments.check == "response":
         check = RESPONSE_CHECK
+    elif arguments.check == "seen-unread":
+        check = SEEN_CHECK
+    elif arguments.check == "toggles-flushed":
+        check = FLUSH_CHECK
     else:
         check = ""
     harness = harness.replace("CHECK\n", check)
@@ -705,12 +808,15 @@ def main():
     name = f"core_reset_{release.replace('.', '_')}{variant}_{arguments.check.replace('-', '_')}"
     note = f" on release {release}" + ("" if arguments.variant == "release" else f", {arguments.variant}")
     note += ", ideal flops" if arguments.ideal else ""
-    model, registers, resolved = resolved_model(name, files, "handshake_proof", arguments.ideal)
+    # the seen-unread check reads settle alone, which is one flop cell of the
+    # bus side once the logic that no check reads is removed
+    minimum = 1 if arguments.check == "seen-unread" else 8
+    model, registers, resolved = resolved_model(name, files, "handshake_proof", arguments.ideal, minimum)
     verdict = prove(name, {**files, "resolve.v": RESOLVE, "resolved.txt": resolved, "model.il": model}, "handshake_proof", note,
                     multiclock=True, timeout=240, script=["read_rtlil model.il", "prep -top handshake_proof"])
     if verdict == 1:
         stale_response.replay(name)
-        write_counterexample(name, registers)
+        write_counterexample(name, registers, arguments.check != "seen-unread")
     return verdict
 
 
