@@ -599,6 +599,29 @@ CHECKS = ["stale", "core-error", "access", "start-up", "events", "core-reset", "
 # the checks that rest on lines only release 2.1 has
 CHECKS_2_1 = ["seen-unread", "toggles-flushed"]
 
+# every line of release 2.1 outside comments that names request_seen, or the
+# toggles after their synchroniser: seen-unread and toggles-flushed rest on
+# settled and core_events being their only readers
+SEEN_PATTERN = r"^(?!\s*//).*\brequest_seen\b"
+SEEN_LINES = [
+    "reg         request_seen;",
+    "request_seen <= 1'b0;",
+    "request_seen <= access_request;",
+    "wire settled           = settle[3] & ~request_seen;",
+]
+TOGGLE_PATTERN = r"^(?!\s*//).*\b(toggle_hclk|toggle_delayed|toggle_last)\b"
+TOGGLE_LINES = [
+    "reg  [2:0]  toggle_delayed;",
+    "reg  [2:0]  toggle_last;",
+    "wire [2:0]  toggle_hclk;",
+    ".q(toggle_hclk)",
+    "toggle_delayed <= 3'b000;",
+    "toggle_last <= 3'b000;",
+    "toggle_delayed <= toggle_hclk;",
+    "toggle_last <= toggle_delayed;",
+    "wire [2:0] core_events    = (toggle_delayed ^ toggle_last) & {3{events_trusted}};",
+]
+
 
 def source(directory, name):
     path = os.path.join(directory, name)
@@ -734,6 +757,9 @@ def main():
     check_lines(register_path, register, REGISTER_PATTERN, REGISTER_LINES[release])
     if arguments.check in CHECKS_2_1 and release != "2.1":
         raise Failure(f"the check {arguments.check} rests on lines of release 2.1, and {arguments.rtl} is release 1.2")
+    if release == "2.1":
+        check_lines(slave_path, slave, SEEN_PATTERN, SEEN_LINES)
+        check_lines(register_path, register, TOGGLE_PATTERN, TOGGLE_LINES)
     if arguments.variant != "release" and release != "2.1":
         raise Failure(f"the variant {arguments.variant} is one of release 2.1, and {arguments.rtl} is release 1.2")
 
