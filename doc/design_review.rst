@@ -534,7 +534,7 @@ command's rules on ``[frozen]``, equivalence and locks.
      - ``tests/errata/core_reset.py`` (``make func-proof``): every check
        holds on release 2.1 and fails on the variants with both stages of
        the synchronisers cleared or with the state reading the request
-       directly
+       directly; passing (run 18)
    * - Q2
      - The planned bench checks cannot fail on release 1.2. With every
        register without reset at 0, release 1.2 starts as release 2.1 does;
@@ -549,7 +549,8 @@ command's rules on ``[frozen]``, equivalence and locks.
        interface gives when ``BUS_STATUS.core_up`` first reads 1 after a
        late ``hclk`` start.
      - ``make func-bench``: release 2.1's bench patch fails on release
-       1.2's copy in its new checks alone and passes on release 2.1's
+       1.2's copy in its new checks alone and passes on release 2.1's;
+       passing (run 18)
    * - Q3
      - Stitching the new flops into the nearest chain can add clock-domain
        changes without lockup latches: the nearest link to the bus slave may
@@ -561,7 +562,7 @@ command's rules on ``[frozen]``, equivalence and locks.
        stage, ``request_seen`` after the request); the chains keep four
        lockup latches.
      - the scan check (chain lengths, lockup latches), the shift simulation
-       and the shift-mode hold of release 2.1's sign-off
+       and the shift-mode hold of release 2.1's sign-off; passing (run 18)
    * - Q4
      - The hold aim named the worst path of release 2.0 (+0.025 ns into a
        verify lane's scan input), which lies outside what the ECO may touch.
@@ -569,7 +570,8 @@ command's rules on ``[frozen]``, equivalence and locks.
      - The aim of +0.05 ns applies to the new and changed paths; the rest
        stays as release 2.0 built it, at least 0, with the worst path listed.
      - ``make func-paths`` (setup and hold through every changed net on the
-       extracted layout) and release 2.1's sign-off hold figure at ff
+       extracted layout) and release 2.1's sign-off hold figure at ff;
+       passing (run 18)
    * - Q5
      - The configuration had no bounds of its own on the change, while
        releases 1.0 to 1.2 bound theirs.
@@ -577,4 +579,5 @@ command's rules on ``[frozen]``, equivalence and locks.
      - Goals on ``cells_added``, ``cells_removed``, ``cells_moved`` and
        ``nets_rerouted`` from the fix's list (``eco/func/fix.tsv``).
      - the goals item of release 2.1's sign-off, and the change check's
-       comparison of the changed instances with the fix's list
+       comparison of the changed instances with the fix's list; passing
+       (run 18)

@@ -36,7 +36,8 @@ bench checks and hand-off, and gave
 with 81 nets rerouted, 35 cells added, setup +0.399 ns at ss, hold +0.025 ns
 at ff, 118.37 mW, bench 16.9 s of simulation, lines 99.22%, branches 98.85%,
 mutants 26 of 30 (17 of 20 in control). A clean-checkout ``make signoff`` of
-all six layouts at or after ``1040032`` has not been run.
+all six layouts at or after ``1040032`` was made in run 18
+(:doc:`18_release_2_1_clean`), with SIGNOFF PASS for each.
 
 Trials before the run
 ---------------------

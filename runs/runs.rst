@@ -183,4 +183,13 @@ linked in the first column.
      - no global route of its own (ECO)
      - 0
      - 37,263 without the spares; 35 cells added, 6 removed
-
+   * - :doc:`18_release_2_1_clean`
+     - 16 lanes, updated kit, release 2.1 copy
+     - clean-checkout ``make signoff`` of all six layouts with
+       ``--release``, SIGNOFF PASS on each
+     - +0.068 (flow), +0.399 (sign-off)
+     - 0
+     - +0.064 (flow), +0.025 (sign-off)
+     - no global route of its own (ECO)
+     - 0
+     - 37,263 without the spares; 35 cells added, 6 removed
