@@ -175,12 +175,13 @@ function:
 
 # every check of the sign-off command on each layout of the chain (frozen,
 # release 1.0 ECO, release 1.1 spares, release 1.2 metal fix, release 2.0
-# compact derivative, release 2.1 functional ECO on release 2.0), each after
+# compact derivative, release 2.1 functional ECO on release 2.0, release 3.0
+# at 100 MHz), each after
 # the project's own scripts and on its own kit. SIGNOFF_FLAGS takes the
 # command's --record and --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-frozen signoff-eco signoff-spares signoff-metal signoff-compact signoff-func
+signoff: signoff-frozen signoff-eco signoff-spares signoff-metal signoff-compact signoff-func signoff-fast
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -252,6 +253,7 @@ SPARE_FINGERPRINT := eco/spares/release_1_1.json
 include eco/metal/metal.mk
 include flow/genoa_lre_compact/compact.mk
 include eco/func/func.mk
+include fast/fast.mk
 
 spares-checks: $(SPARE_GDS) $(KIT)/kit.txt
 	python3 scripts/spare_check.py count --def $(SPARE_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
@@ -298,7 +300,8 @@ metal-function: $(METAL_DESIGN)
 test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test spare-check-test mutant-proof \
   metal-sources metal-function errata-proof metal-check-test \
   compact-place compact-check-floorplan compact-early compact-check-test \
-  func-proof func-bench func-check-test
+  func-proof func-bench func-check-test \
+  fast-place fast-check-floorplan fast-early fast-check-test fast-handover
 
 clean:
 	rm -rf $(BUILD)

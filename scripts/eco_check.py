@@ -354,16 +354,19 @@ def check_macros(arguments):
     if not start.pins:
         raise DefError("%s: no pins found" % start.path)
     for name, entry in start.pins.items():
+        if name in arguments.except_pins:
+            continue
         if name not in final.pins:
             faults.append("pin %s is missing from %s" % (name, final.path))
         elif final.pins[name] != entry:
             faults.extend(pin_changes(name, entry, final.pins[name]))
     for name in final.pins:
-        if name not in start.pins:
+        if name not in start.pins and name not in arguments.except_pins:
             faults.append("pin %s is new in %s" % (name, final.path))
 
-    print("macros: %d macros and %d pins compared between %s and %s" % (
-        len(before), len(start.pins), start.path, final.path))
+    print("macros: %d macros and %d pins compared between %s and %s%s" % (
+        len(before), len([name for name in start.pins if name not in arguments.except_pins]), start.path, final.path,
+        "; left out: " + ", ".join(arguments.except_pins) if arguments.except_pins else ""))
     for fault in faults:
         print("  " + fault)
     print("macros: %s" % ("FAIL, %d faults" % len(faults) if faults else "PASS"))
@@ -465,6 +468,8 @@ def main():
     macros.add_argument("--start", required=True)
     macros.add_argument("--final", required=True)
     macros.add_argument("--lef", action="append", help="LEF whose CLASS BLOCK macros also count")
+    macros.add_argument("--except-pins", action="append", default=[],
+                        help="a pin left out of the comparison, such as a supply whose feed points follow the grid")
     changes = commands.add_parser("changes", help="write the changed instances as CSV")
     changes.add_argument("--start", required=True)
     changes.add_argument("--final", required=True)

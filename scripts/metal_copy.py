@@ -19,6 +19,11 @@ def relocate(path, prefix):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder of the copy, under build/")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in the copy's design description")
+    parser.add_argument("--flow", metavar="SETUP", help="the flow settings that the copy's design description names")
+    parser.add_argument("--sdc", action="append", default=[], metavar="FILE",
+                        help="the constraints that the copy's design description names, in place of the released ones")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -46,6 +51,21 @@ def main():
     bench["inc"] = [relocate(path, out) for path in bench["inc"]]
     design["model"] = relocate(design["model"], out)
     design["flow"]["sdc"] = [relocate(path, out) for path in design["flow"]["sdc"]]
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+    if args.flow:
+        design["flow"]["config"] = args.flow
+    clocks = {clock["port"]: clock for clock in design["clocks"]}
+    for setting in args.clock:
+        port, _, value = setting.partition("=")
+        if port not in clocks:
+            sys.exit(f"metal_copy: the design has no clock {port}")
+        try:
+            period = float(value)
+        except ValueError:
+            sys.exit(f"metal_copy: {setting} gives no period in ns")
+        clocks[port]["period_ns"] = period
+        clocks[port]["target_ns"] = period
     with open(os.path.join(out, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/flow.tcl
+# a release with constraints of its own names their folder
+set constraints_dir $flow_root/constraints
+if {[info exists ::env(HANDOFF_CONSTRAINTS)]} {
+  set constraints_dir [file normalize $::env(HANDOFF_CONSTRAINTS)]
+}
 set start [clock milliseconds]
 set handoff_dir $build_dir/handoff
 set work_dir $build_dir/handoff_work
@@ -184,7 +189,7 @@ if {[info exists ::env(HANDOFF_CORNER)] && ![info exists ::env(HANDOFF_MODE)]} {
   set corner $::env(HANDOFF_CORNER)
   set spef $handoff_dir/${design}_$corner.spef
   load_corner $corner $spef
-  read_sdc $flow_root/constraints/${design}_views.sdc
+  read_sdc $constraints_dir/${design}_views.sdc
 
   set model $handoff_dir/${design}_$corner.lib
   write_timing_model -library_name ${design}_$corner $model
@@ -207,7 +212,7 @@ if {[info exists ::env(HANDOFF_CORNER)] && ![info exists ::env(HANDOFF_MODE)]} {
   foreach command {set_input_delay set_output_delay} {
     trace add execution $command enter record_port_delay
   }
-  set mode_sdc $flow_root/constraints/${design}_$mode.sdc
+  set mode_sdc $constraints_dir/${design}_$mode.sdc
   read_sdc $mode_sdc
   foreach command {set_input_delay set_output_delay} {
     trace remove execution $command enter record_port_delay
