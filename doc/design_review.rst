@@ -581,3 +581,120 @@ command's rules on ``[frozen]``, equivalence and locks.
      - the goals item of release 2.1's sign-off, and the change check's
        comparison of the changed instances with the fix's list; passing
        (run 18)
+
+Eighth review: release 3.0, a 100 MHz speed grade of the compact part
+---------------------------------------------------------------------
+
+The plan for release 3.0 (release 2.1's function with ``clk`` at 10.0 ns in
+release 2.1's outline and pins, built anew from synthesis, with any pipeline
+cut as a further patch) was checked by reading it against the requirements,
+the compact part's locked limits, the RANSAC unit, verify lanes, matcher
+lanes, core registers and testbench, the common sign-off settings and
+constraints, the records of releases 2.0 and 2.1 and the sign-off command's
+rules on port budgets and limits. The runs named are runs 19 and 20 in the
+workspace, neither of them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, status
+   * - S1
+     - A seventh verify-lane stage collides with the RANSAC handover. An
+       entry read in cycle c is counted in cycle c + 6, and the handover
+       (``count_clear``, next hypothesis, best select) is cycle 2 of the next
+       window. At 256 keypoints entries 254 and 255 are counted in cycle 1;
+       a seventh stage counts them in cycle 2, where ``count_clear`` wins,
+       so a hypothesis with either as an inlier scores low and the workload
+       frame differs from the model. The lane's own 7-cycle assertion still
+       passes.
+     - high
+     - The lane keeps 6 stages. A long path in the lane would be cut by a
+       copy of the hypothesis's coefficients beside each lane, and a stage
+       would move the handover, solver start and finish with it and count
+       in the post-match figure. No ``clk`` path missed, so no stage was
+       added.
+     - the locked workload at 256 keypoints on release 2.1's copy at
+       10.0 ns passes (run 19); ``make fast-handover``, the RANSAC unit bench
+       with a handover checker that must fail on a copy with a seventh
+       stage, is being written; open
+   * - S2
+     - The core side of the bus crossing cannot take a cycle. The core
+       registers sample ``STATUS`` and raise the acknowledge on the 4th
+       ``clk`` edge after the request rises, and the locked ``overrun`` run
+       aims every ``STATUS`` read at that edge. One more core cycle moves the
+       sample by 10 ns, half an ``hclk`` period, and in half the alignments
+       the read fails as out of step. A flop on ``core_up`` moves its rise
+       from the 18th edge, which the ``core_up`` time check holds.
+     - high
+     - The handshake's latency is fixed at edges 1 to 4 and the 18th edge
+       for ``core_up``. A failing path there is closed by placement and
+       sizing, never by a stage. None failed, and no stage was added.
+     - release 2.1's 10 bus proofs hold on release 3.0's copy (``make
+       fast-proof``, run 20); the ``core_up`` time check passes at 10.0 ns
+       (run 19); passing, with the ``overrun`` run under S7
+   * - S3
+     - The sign-off would time the design at 12.5 ns. The released common
+       settings put both modes on ``constraints/``, whose clocks and bounds
+       are 12.5 ns, and an included file cannot be overridden. Editing
+       ``constraints/`` changes releases 1.0 to 2.1 and fails the
+       released-sources digest, and the flow and hand-off read the same
+       files.
+     - high
+     - Release 3.0 has its own constraint set at 10.0 ns
+       (``fast/constraints``), its own common settings
+       (``signoff/genoa_lre_fast.common.toml``) and a design description at
+       10.0 ns. ``constraints/`` and ``signoff/genoa_lre.common.toml`` stay
+       as released.
+     - the sign-off timing of runs 19 and 20 at 10.0 ns; the
+       released-sources digest (``make metal-sources``, in CI); the sdc
+       item awaits release 3.0's whole sign-off; open
+   * - S4
+     - The utilisation figure was wrong. Release 2.0's cells and macros in
+       its core with 4 to 8% more cell area give 60.2 to 60.6%, not 62%,
+       and at 62% the floorplan check (60% within 1 point) fails.
+     - low
+     - About 60.5%, at most 61%, which allows about 58,600 um2 (11%) of
+       added cells.
+     - release 3.0's floorplan check: 59.25% placed, 59.86% after the tree
+       (run 20); passing
+   * - S5
+     - The post-match spare is per window, not per frame. At 256 keypoints
+       the window may grow from 132 to 151 cycles, and its floor of 124
+       cycles is set by the solver's 111 steps. A cut in the division's
+       quotient loop gives a window of about 220 cycles and about 14,400
+       cycles after matching, against 10,000.
+     - low
+     - The per-window limit is stated, and solver cuts go in its multiplier
+       or accumulator, never in the quotient loop. No solver cut was needed.
+     - the locked workload's post-match time, 8,762 cycles at 10.0 ns (run
+       19); passing
+   * - S6
+     - The matcher cut that the plan proposed already exists: each lane
+       registers its distance and window test before the keep-nearest
+       compare, and passes run back to back, so a further stage adds one
+       cycle a frame, not a fill on every pass.
+     - low
+     - A broadcast cut would go before the XOR as a second copy level, with
+       the load, update, zero, write and last controls moved by the same
+       cycle, and the specification would state one more cycle of matching.
+       No matcher cut was needed.
+     - the locked bench's match results at 10.0 ns (run 19); passing
+   * - S7
+     - The locked bench had not been run at a 10.0 ns core period. Against
+       the bench's 19.998 ns ``hclk`` the phase drifts 2 ps a period, so
+       within a frame every reachable ``STATUS`` sample falls the same
+       parity of core cycles from the last, and covering cycles 0 to 20
+       after a frame's end needs 16 to 18 frames against the ``overrun``
+       run's cap of 20.
+     - low
+     - The locked bench is run unchanged at 10.0 ns on release 2.1's copy
+       before any RTL change, and a miss there is listed as a matter of the
+       bench, not fixed in the RTL.
+     - the ``overrun`` run fails at 10.0 ns on release 2.1's copy, which
+       never sampled core cycle 11 (run 19), and stands in
+       ``signoff/pending``; failing

@@ -6,15 +6,46 @@ sky130hd. The chip receives the routed database, the GDS, an abstract LEF, a
 Liberty timing model and the extracted parasitics for each corner, the routed
 netlist, the constraints of both modes, the pin order and reports of the
 worst paths of each mode, all written from one routed database. The block is
-delivered three times:
+delivered in two parts of the same function and ports:
 
-* Run 10 is the frozen layout on the kit as installed.
-* Run 11 is release 1.0, the same layout after the ECO for the late kit
-  update, with its views written on the updated kit (*Late kit update*).
-* Run 12 is release 1.1, which is release 1.0 with spare cells added and
-  nothing else changed (*Release 1.1*).
-* Run 14 is release 1.2, release 1.1 with two errata fixed in metal alone
-  (*Release 1.2*). This is the delivery to integrate.
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - layout
+     - run
+   * - frozen
+     - the frozen layout on the kit as installed
+     - run 10
+   * - 1.0
+     - the same layout after the ECO for the late kit update, with its views
+       written on the updated kit (*Late kit update*)
+     - run 11
+   * - 1.1
+     - release 1.0 with spare cells added and nothing else changed
+       (*Release 1.1*)
+     - run 12
+   * - 1.2
+     - release 1.1 with two errata fixed in metal alone (*Release 1.2*), the
+       delivery of the 5.86 mm2 part to integrate
+     - run 14
+   * - 2.0
+     - the compact part, release 1.2's function in a 4.59 mm2 die
+       (*Release 2.0*)
+     - run 16
+   * - 2.1
+     - release 2.0 with the bus-to-core handshake cleared by the core's
+       reset (*Release 2.1*), the delivery of the compact part to integrate
+     - run 18
+   * - 3.0
+     - release 2.1's function and place with ``clk`` at 100 MHz
+       (*Release 3.0*), not yet signed off
+     - run 20, in the workspace
+
+Run 18 rebuilt and signed off the frozen design and releases 1.0 to 2.1 from a
+clean checkout at commit ``6335bee``, each with SIGNOFF PASS, and every
+recorded sign-off figure came out within 0.1% of its record, apart from the
+frozen design's wire length (0.6% lower).
 
 Each table names the run that made its figures. Figures read from the views
 and the layout reports come from the hand-off of each run, and figures that
@@ -134,7 +165,7 @@ Clocks and resets
      - reset
      - reset released by
    * - ``clk``
-     - 80 MHz
+     - 80 MHz, 100 MHz in release 3.0
      - ``rst_n``
      - a two-flop synchroniser inside the block
    * - ``pix_clk``
@@ -219,9 +250,10 @@ Every input, the clock ports included, was driven by
 ``sky130_fd_sc_hd__buf_4``, and every net was held to a transition of 0.5 ns,
 so the top must keep each input pin within 0.5 ns. Each output of the block is
 driven by a buffer or an inverter. The three resets have no input delay. They
-are bounded instead by 12.5 ns from the pin to the registers, without a hold
-check. Setup uncertainty was 0.4 ns on ``clk``, 0.8 ns on ``pix_clk`` and 0.6
-ns on ``hclk``, and hold uncertainty 0.05 ns on all three. Cells and nets were
+are bounded instead by 12.5 ns (10.0 ns in release 3.0) from the pin to the
+registers, without a hold check. Setup uncertainty was 0.4 ns on ``clk``,
+0.8 ns on ``pix_clk`` and 0.6 ns on ``hclk``, and hold uncertainty 0.05 ns on
+all three. Cells and nets were
 derated by 5% early and late, and the SRAMs by 10%.
 
 Clock insertion delay
@@ -1535,8 +1567,7 @@ extracted). The SRAMs' timing views are typical-only, as in every release.
 ``make compact`` builds the layout from the committed files, ``make
 compact-checks`` runs the project's checks, and ``make signoff-compact`` runs
 those, the scan shift, the four-state check and the hand-off, then the
-sign-off of ``signoff/genoa_lre_compact.toml``. ``make signoff`` signs off
-the frozen design and releases 1.0, 1.1, 1.2, 2.0 and 2.1 in that order.
+sign-off of ``signoff/genoa_lre_compact.toml``.
 
 Release 2.1
 -----------
@@ -1577,3 +1608,109 @@ The port budgets, clocks, modes and constraints are those of release 2.0.
 the project's checks, and ``make signoff-func`` runs those, the proofs, the
 bench checks, the scan shift, the four-state check and the hand-off, then the
 sign-off of ``signoff/genoa_lre_func.toml``.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's function with ``clk`` at 100 MHz (*Genoa-LRE
+specification*, section *Release 3.0: 100 MHz speed grade*). It takes release
+2.1's place on the chip: the die, pins and pin order are release 2.1's, and
+no port, cycle or register changes. The cells are placed and routed anew, so
+the netlist, parasitics, timing models, spare list and supply feed points are
+its own, and the chip must take its views as one set. The figures below are
+from run 20 in the workspace, which is not yet a clean-checkout run and ran
+only the sign-off's slack, clock, electrical, power and IR checks, and
+release 3.0 is not signed off (*Open items*). The clock figures are the
+sign-off's, and the project's clock report is not part of run 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0 (run 20)
+   * - ``clk``
+     - 10.0 ns minimum period, with ``pix_clk`` and ``hclk`` as in release
+       2.1
+   * - die, pins, pin order
+     - release 2.1's (the sign-off's ``[frozen]`` item keeps them)
+   * - supplies
+     - ``VDD`` and ``VSS`` on met5 straps 15.2 um apart, 98 a net against
+       73, each fed at both die edges, with the feed points listed in
+       ``power_feeds.txt`` of the hand-off
+   * - power, workload at tt
+     - 146.8 mW, with each SRAM taken at 7.5 mW (an estimate)
+   * - static IR drop
+     - 0.370% on VDD and 0.369% on VSS of 1.80 V, within the block's share
+       of 0.39% a rail, so the top keeps the 1.61% of the 2% that it was
+       planned with
+   * - mean ``clk`` arrival at the registers
+     - 3.453 ns at ss, 1.954 ns at tt, 1.315 ns at ff
+   * - ``clk`` skew at ss
+     - 0.564 ns
+   * - port budgets
+     - release 2.1's, in ns, so the transform outputs keep 6.0 ns outside
+       the block and have 3.6 ns inside it
+   * - reset and crossing bounds
+     - 10.0 ns, without a hold check
+   * - scan
+     - 8 chains of 753 to 754 flops, 4 lockup latches, shift at 20 MHz as
+       before
+
+The port delays count from the mean clock arrival at the registers, as in
+*Constraints*. The scan ports' budget is 40% of the period, 4.0 ns in
+``func`` and 20 ns in ``shift``, and ``scan_en`` and ``test_mode`` must be
+held at 0 in functional operation.
+
+``make fast-handoff`` writes the views of *Hand-off files* into
+``build/genoa_lre_fast/layout/handoff`` on the updated kit. Each corner's
+timing model (ss, tt and ff) is written in a session that loads that corner
+alone, as in *Timing views*, and the constraints are release 3.0's own in
+``fast/constraints``. The SDC of both modes and the views' constraints
+therefore carry ``clk`` at 10.0 ns and the 10.0 ns bounds. Run 20 wrote no
+hand-off, so the minimum periods, reference pins and file sizes of release
+3.0's views are not given here.
+
+``make fast`` builds the layout from the committed files, ``make
+fast-checks`` runs the project's checks, and ``make signoff-fast`` runs
+those, the scan shift, the four-state check, the bus proofs, the handover
+check and the hand-off, then the sign-off of ``signoff/genoa_lre_fast.toml``
+and the IR share check. ``make signoff`` signs off the frozen design and
+releases 1.0 to 3.0 in that order.
+
+Open items
+----------
+
+* Release 3.0 is not signed off. The locked bench's ``overrun`` run fails at
+  a 10.0 ns core period, because its 20 frames do not sample every core
+  cycle between a frame's end and RANSAC, and it stands in
+  ``signoff/pending`` as a matter of the bench. Its hold figure predates the
+  last stage's hold repair, its handover check is not yet run, and no
+  clean-checkout run has built it.
+* The core reset with ``hclk`` stopped and the power-up case stay errata of
+  releases 1.0 to 2.0 (1.2 and 2.0 for power-up), with the power-up rule as
+  the workaround, and release 2.1 fixes both (*Genoa-LRE interface*, section
+  *Errata*). For the core reset the workaround rests on the same argument as
+  the power-up rule and is not proved.
+* When ``hresetn`` falls just before the ``hclk`` edge that raises a request,
+  the request can rise with the previous request's fields, so a cut write
+  can be made twice. Releases 1.2 to 3.0 share this logic, and the proofs
+  take ``hresetn``'s assertion as ideal (*Genoa-LRE verification*, section
+  *Release 2.1*).
+* After a late ``hclk`` start with ``hresetn`` released by the first edge,
+  ``IRQ_STATUS.core_reset`` of releases 2.1 and 3.0 depends on the power-up
+  value of ``core_up``'s second stage.
+* The ECO of release 1.0 repairs hold to a 0.05 ns margin on the frozen
+  wires' extraction, not the flow's 0.1 ns. Hold at ff is about 0.1 ns in
+  releases 1.0 to 1.2. In releases 2.0 and 2.1 it is +0.025 ns, at a scan
+  data input of a verify lane, where the flow's own report reads +0.064 ns,
+  about 0.04 ns above the sign-off's.
+* The worst clock slew at tt of release 1.1 is 146.9 ps against 150 ps, at
+  a spare flop on its leaf (*Release 1.1*).
+* Slack through the SRAMs and their power rest on typical-only views and
+  are estimates. The DRC does not check metal density and takes the SRAMs
+  as black boxes.
+* The sign-off command refuses ``--record`` together with ``--release``, so
+  each record was written by a run of the figures' checks before the release
+  run. The lock check does not apply in a clone outside the project's
+  workspace, as in runs 14, 16 and 18 and in CI, and passes in the
+  workspace's own checkout.

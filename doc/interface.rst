@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 80 MHz
+     - core clock, 80 MHz (100 MHz in release 3.0)
    * - ``rst_n``
      - in
      - 1
@@ -496,3 +496,14 @@ In mode ``shift`` the tester drives ``clk``, ``pix_clk`` and ``hclk`` at
 20 MHz in phase, holds ``rst_n``, ``pix_rst_n`` and ``hresetn`` high and
 ``test_mode`` at 1, and raises ``scan_en``. Eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in the chains.
+
+Release 3.0
+-----------
+
+Release 3.0 changes no port, no cycle and no register against release 2.1.
+Its ``clk`` may run at a period of 10.0 ns or more, against 12.5 ns for the
+earlier releases, and every figure above that is given in core cycles holds
+at that period. The transform outputs keep the chip's 6.0 ns outside the
+block, so their budget inside the block falls from 6.1 ns to 3.6 ns. The
+pixel and bus clocks and the resets behave as in release 2.1, and the
+errata table applies to it as to release 2.1.

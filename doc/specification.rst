@@ -4,7 +4,8 @@ Genoa-LRE specification
 Genoa-LRE registers each frame of the retinal OCT scanner's ophthalmoscope
 to a stored reference map of vessel landmarks, and sends the affine fit to the
 scan controller, which offsets the next B-scan. It is one flat block of the
-scanner SoC on sky130hd, with a core clock of 80 MHz.
+scanner SoC on sky130hd, with a core clock of 80 MHz, or 100 MHz in release
+3.0.
 
 A frame of 1,024 x 512 8-bit pixels arrives on the pixel clock. A Hessian
 filter and a bifurcation detector find up to 256 keypoints while the frame
@@ -326,7 +327,7 @@ Clocks and resets
      - frequency
      - domain
    * - ``clk``
-     - 80 MHz
+     - 80 MHz, 100 MHz in release 3.0
      - core: line buffers, detector, matcher, RANSAC, transform port,
        core registers
    * - ``pix_clk``
@@ -400,7 +401,11 @@ resizing), 2,170,141 um2 of macros and the taps' share of the rows, over
 east and west and 10.88 um north and south, a die of 2,964.24 x
 1,977.44 um (5,861,607 um2, aspect 1.4990; run 09). Placed, the cells, taps
 and macros fill 46.02% of the core; routed, 46.41%. A later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. Every layout
+since run 07 is built from this RTL. Neither the late kit update's ECO nor
+the spare stage changed it, and releases 1.2, 2.1 and 3.0 take their RTL
+as patches that make applies to a copy under build/, so ``rtl/`` stays as
+frozen.
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +813,9 @@ The flop pair of each group is therefore placed beside a sink of the
 free-running leaf nearest to the group's planned point, one pair to a leaf,
 with the groups farthest from a leaf choosing first, and its flops' clock
 pins join that leaf. A pair belongs to its group by name, and its own tie
-cell stands beside it.
+cell stands beside it. In the released layout the pairs stand a median
+468 um from their groups (run 12), so a fix that needs a register near an
+edge channel routes to a pair in the band.
 
 The tree as signed off then carries 240 more sinks. The spare flops are in
 no scan chain until a fix uses them.
@@ -927,7 +934,8 @@ ss against the limit of 0.5 ns. The nonzero count is therefore built in the
 group from nets that drive harder: the ``or4_4`` that already carries bits
 5 to 8, and buffered copies of bits 0 to 4. A weak driver's wire weighs
 four times a strong one's when the spares are chosen. No spare flop is
-used, so the scan chains are those of release 1.1.
+used, so the scan chains are those of release 1.1. The longest patch net is
+about 123 um (run 14).
 
 Stages
 ~~~~~~
@@ -968,6 +976,15 @@ that ``signoff-metal`` names), each seen to fail on a bad input in CI:
 * the released sources as release 1.1 was built from them;
 * the scan check and shift simulation, the four-state reset check on the
   copy's RTL, and the clock report at ss.
+
+Each erratum's bench check and model-checker proof was seen to fail on the
+release 1.1 RTL before the fix (``make errata-bench``, ``make
+errata-proof``) and passes on release 1.2 (runs 13 and 14). The sign-off
+command's ``frozen`` item for li1 counts each new or moved li1-to-met1 via
+at a cell pin as an li1 change, although the via's li1 square lies inside
+the pin. Release 1.2's configuration therefore lists the 23 nets that the
+change reconnects under ``except``, with that reason, and the region compare
+above shows the li1 mask unchanged.
 
 Release 2.0: compact derivative
 -------------------------------
@@ -1036,8 +1053,9 @@ released one, and the two side channels take it (120.1 and 119.6 um against
 87.4 um). The band between the line-buffer rows is 415.8 um tall, and 473 to
 492 um under the keypoint and map columns.
 
-The floorplan was judged at global route before timing was tuned (run 15).
-Widening the gap between the keypoint and map columns, by up to 40 um taken
+The floorplan was chosen at global route from nine trials, before timing
+was tuned (run 15, congestion map in ``doc/congestion_2_0.png``). Widening
+the gap between the keypoint and map columns, by up to 40 um taken
 from the west side channel or from both, moved the overflow into the band
 at that gap's mouth (9 to 16 tracks over), and narrowing the east side
 channel to 80 um put it at the band's east corners, where the map's port 0
@@ -1049,6 +1067,13 @@ came from two causes, each fixed:
   tall). The fullest 50 um bin of the band there is 57% after routing.
 - The 155 east pins stand two met3 tracks apart (1.36 um), so that they span
   210 um around the band's centre line instead of the band's full height.
+
+The first global route after the tree has 6 tracks over on 6 met2 gcell
+edges, in the north gap between the keypoint and map columns, and the route
+after repair, from which detailed routing starts, has none (run 16). The
+congestion map counts wire demand as the router does, but against an
+estimate of the tracks that leaves some out, so it shows more red than the
+router's overflow table, which is the figure of record.
 
 Pins keep the edges and the order of release 1.2, with the clock pin at the
 south-west corner, so the chip connects the derivative as it does release
@@ -1087,7 +1112,8 @@ repairs after placement add buffers there that the plan cannot see. Each
 flop pair stands beside the free-running core sink nearest its group, one
 pair to a sink, so that it joins that sink's leaf cluster. The tree builder
 left one of 198 spare flops on a leaf of its own, and ``spare_leaves.tcl``
-moved it to the core leaf 5 um away. The scan chains are release 1.2's
+moved it to the core leaf 5 um away. The pairs stand a median 180 um and at
+most 860 um from their groups' points. The scan chains are release 1.2's
 eight chains of 753 flops with four lockup latches, stitched by location,
 and the spare flops are in no chain.
 
@@ -1225,3 +1251,233 @@ which follows the request in its chain.
      - 0 to 16.3 um (the request, to the next row)
    * - scan chains
      - 8 of 753 to 756 flops, 4 lockup latches
+
+Release 3.0: 100 MHz speed grade
+--------------------------------
+
+Release 3.0 is release 2.1's function with the core clock at 100 MHz, in
+release 2.1's outline with its macros, pins and pin order, so that the chip
+takes it in the same place. It is built anew from synthesis on the updated
+kit, like release 2.0. The pixel clock (40 MHz), the bus clock (50 MHz) and
+every other target stay as for release 2.1, and releases 1.0 to 2.1 rebuild
+unchanged. ``make signoff`` builds and signs off seven layouts.
+
+Period budget
+~~~~~~~~~~~~~
+
+The ``clk`` period is 10.0 ns, with 0.4 ns of setup uncertainty, 0.05 ns of
+hold uncertainty and 5% OCV on cells and nets (10% on the SRAMs). The port
+budgets are the chip's and stay in nanoseconds. The transform outputs keep
+6.0 ns outside the block, which leaves 10.0 - 6.0 - 0.4 = 3.6 ns inside it,
+counted from the mean clock arrival at the registers, against 6.1 ns at
+80 MHz. ``xf_ready`` has the same 3.6 ns and drives only register enables.
+SRAM read data leaves at the falling edge, about 0.4 ns late on the typical
+view with its derate, so about 4.0 ns remain to the capture flop at the pins
+against about 5.2 ns at 80 MHz (an estimate, since the SRAMs have a typical
+view only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+   * - ``clk`` period
+     - 12.5 ns
+     - 10.0 ns
+   * - transform outputs inside the block
+     - 6.1 ns
+     - 3.6 ns
+   * - crossing and reset bounds
+     - 12.5 ns
+     - 10.0 ns
+   * - scan budget of ``scan_in``, ``scan_out`` (0.4 of the ``clk`` period)
+     - 5.0 ns
+     - 4.0 ns in ``func`` and in layout, 20.0 ns in ``shift``
+   * - SRAM power taken by the analysis
+     - 6 mW each
+     - 7.5 mW each (6 mW scaled with the clock)
+
+Cycles
+~~~~~~
+
+No ``clk`` path of release 2.1's RTL misses 10.0 ns, so no pipeline cut was
+made and no cycle moved. Make applies the cuts in ``fast/patches`` after
+release 2.1's patches, and that folder holds none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 3.0
+   * - verify path, match read to inlier count
+     - 7 cycles
+     - 6 cycles
+   * - frame end to transform out, less matching, at 256 keypoints
+     - 10,000 cycles
+     - 8,762 cycles
+   * - verify window at 256 keypoints
+     - 151 cycles
+     - 132 cycles
+   * - bus handshake, ``STATUS`` sample and acknowledge
+     - fixed
+     - 4th ``clk`` edge after the request rises
+   * - ``core_up`` after the core's reset
+     - fixed
+     - 18th ``clk`` edge
+   * - registration latency at 256 keypoints
+     -
+     - 8,192 + 8,762 cycles, 169.5 us (211.9 us at 80 MHz)
+
+The post-match budget is per window. At 256 keypoints the post-match time is
+64 windows of W cycles and about 314 cycles more, so W may reach 151 cycles
+within the 10,000. The window's floor of 124 cycles is set by the solver's
+111 steps, so a solver cut would belong in its multiplier or accumulator. A
+cut in the division's quotient loop (4 x 24 steps) would give a window of
+about 220 cycles, over the budget.
+
+The verify lane keeps 6 stages, because an entry read in cycle c is counted
+in cycle c + 6 and the RANSAC handover (``count_clear``, next hypothesis,
+best select) is cycle 2 of the next window. At 256 keypoints entries 254
+and 255 are read in cycle 127 and counted in cycle 1. A seventh stage would
+count them in the handover cycle, where ``count_clear`` wins, and the lane's
+own 7-cycle assertion would not see it.
+
+The core side of the bus handshake has a fixed latency. The locked bench's
+``overrun`` run aims its ``STATUS`` reads at the 4th edge, and one more core
+cycle moves the sample by half an ``hclk`` period. A failing path there is
+closed by placement and sizing, never by a stage. The matcher lanes already
+register distance and window test before the keep-nearest compare, so a
+cut of the broadcast would go before the XOR and add one cycle of matching
+per frame.
+
+At 40 MHz pixels a pixel takes 2.5 core cycles, so the next frame's first
+keypoint comes at least 16 x 1,024 x 2.5 = 40,960 core cycles after its
+start, while registration of 256 keypoints at 16 lanes takes 16,954
+cycles.
+
+Constraints and settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released constraints in ``constraints/`` and the common sign-off settings
+``signoff/genoa_lre.common.toml`` set 12.5 ns and stay as released, because
+releases 1.0 to 2.1 are built from them. Release 3.0 has its own set in
+``fast/constraints``, the released set with ``clk`` at 10.0 ns and every
+crossing and reset bound at 10.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``genoa_lre_func.sdc``
+     - ``clk``, ``pix_clk`` and ``hclk`` at 10.0, 25.0 and 20.0 ns,
+       ``scan_en`` and ``test_mode`` held at 0
+   * - ``genoa_lre_shift.sdc``
+     - all three clocks at 50 ns in one group, ``scan_en`` and
+       ``test_mode`` at 1, the hold cuts into other domains' D pins
+   * - ``genoa_lre_flow.sdc``
+     - the functional clocks with ``scan_en`` and ``test_mode`` free and
+       timed from the scan budget, for synthesis and layout
+   * - ``genoa_lre_views.sdc``
+     - as the flow's, without the input driving cell, for the timing views
+   * - ``genoa_lre_common.sdc``
+     - uncertainty, drivers and loads, OCV, port budgets, the 10.0 ns
+       bound on the resets
+   * - ``genoa_lre_crossings.sdc``
+     - the 10.0 ns bound on each pair of clocks with paths between them,
+       without hold checks
+
+``signoff/genoa_lre_fast.common.toml`` is the released common settings with
+both modes on this set. The copy's design description gives ``clk`` a
+period and target of 10.0 ns and names release 3.0's flow settings and its
+functional constraints. ``scripts/metal_copy.py`` writes it when make builds
+the copy (``--clock clk=10.0``). The flow, the sign-off and the hand-off of
+release 3.0 read only these files.
+
+Floorplan, tree and grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, macro places and orientations, pins and pin order are release
+2.1's. The cells are placed anew from synthesis, with the spare groups and
+spare leaves of release 2.0, by release 2.0's stage scripts with the
+settings of ``flow/genoa_lre_fast``. The floorplan check holds utilisation
+at 60% within 1 point. Release 2.0 held 512,843 um2 of cells with taps and
+2,170,141 um2 of macros in a core of 4,494,444 um2, so the check allows about
+58,600 um2 (11%) more cells.
+
+The clock tree keeps release 2.0's structure, with insertion at most 4.0 ns
+and skew within 0.7 ns at ss, and an aim of 0.45 ns, release 2.0's skew.
+The 0.7 ns limit is now 7% of the period, against 5.6% at 80 MHz.
+
+Power rises with the clock from 118.4 mW to about 150 mW. At release 2.0's
+met5 pitch the static drop would rise from 0.366% to about 0.46% by
+estimate, past the
+0.39% share that the chip's grid was planned for. Straps that carry no more
+current than in release 2.0 stand 20.4 x 118.4 / 150 = 16.1 um apart. At
+16.0 um the first trial read 0.383% on VDD and 0.390% on VSS at 146.4 mW
+(run 19), so the met5 pitch is 15.2 um, with 98 straps a net across the
+core against 73, each fed at both die edges.
+
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage's timing repair remaps and sizes gates after its own slew
+repair. In the first trial this left 7 pins over the 0.5 ns slew limit at ss
+in sign-off, up to 0.597 ns, an ``and3_1`` driving an ``xnor2_4`` of verify
+lane 1 among them (run 19). Release 3.0 therefore ends the route with a
+repair stage of its own (``flow/genoa_lre_fast/repair.tcl``). It reads the
+routed database with its extraction at the slow and fast corners, repairs
+slew and capacitance, then hold at ff with a 0.09 ns margin, because the
+flow's extraction reads hold about 0.04 ns above sign-off's and the aim at
+sign-off is 0.05 ns. Only new and resized cells are legalised, and only the
+nets whose pins changed are routed again.
+
+A trial with the flow's setup margin at 0.2 ns instead of 0.05 ns added
+repair buffers and ended at -0.156 ns on the flow's extraction, so it was
+dropped.
+
+First runs at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Before any RTL change, release 2.1's copy was run at 10.0 ns (run 19). The
+locked bench, unchanged with a 10.0 ns core period, passed 16 of its 17
+runs, with a post-match time of 8,762 cycles. The ``overrun`` run failed
+on its coverage of ``STATUS`` samples:
+
+.. code-block:: text
+
+   the STATUS reads of 20 frames without keypoints did not sample core cycle
+   11 of the 21 from a frame's end to RANSAC
+
+The bench's bus clock of 19.998 ns drifts 2 ps a period against the core
+clock, so within a frame every reachable sample falls the same parity of
+core cycles from the last, and the run's 20 frames are too few. This is a
+matter of the bench, and it stands in ``signoff/pending``.
+
+Synthesis on the updated kit against the 10.0 ns flow constraints gave
+25,469 cells, 6,027 of them registers, and estimated a miss of 1.51 ns that
+placement and its repair closed. In release 2.1's floorplan the ``clk``
+setup slack at ss was +0.188 ns after placement (the flow's estimate) and
++0.069 ns on the flow's extraction after routing, on the Hessian's response
+adder (``u_hessian.square_high`` to ``u_hessian.response``), with hold at ff
++0.090 ns. The sign-off read +0.259 ns and +0.074 ns. The only paths that
+failed in the flow started at the scan controls, which the flow constraints
+time from the 4.0 ns scan budget: ``test_mode`` through the reset bypass to
+reset pins (recovery, down to -0.770 ns) and ``scan_en`` to the pixel
+domain's scan enables under the 10.0 ns crossing bound (-0.199 ns). Sign-off
+holds both at 0 in ``func`` and shifts at 50 ns, where they pass.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/genoa_lre_fast.toml`` includes the locked
+``genoa_lre_fast.limits.toml`` and release 3.0's common settings, with the
+updated kit's corners, the copy's design description and synthesis netlist,
+and ``[frozen]`` on release 2.1's final layout keeping ports, pins, pin order
+and outline. ``make signoff-fast`` builds the layout and runs the
+project's checks, the scan shift, the four-state check, the bus proofs, the
+handover check and the hand-off, then the sign-off, and then holds each
+rail's static drop to the 0.39% share (``scripts/ir_share.py``). The checks
+are listed in *Genoa-LRE verification*, section *Release 3.0*.

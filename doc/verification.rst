@@ -1351,3 +1351,121 @@ Weaknesses of release 2.1's checks:
 * ``IRQ_STATUS.core_reset`` after a late ``hclk`` start depends on the
   power-up value of ``core_up``'s second stage; the bench checks the event
   bits only.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0's RTL is release 2.1's copy, since no pipeline cut was made, so
+its checks hold the same function at a 10.0 ns core period and its new
+layout. The locked bench (``tb/``, the release 1.2 bench patch and the
+release 2.1 bench patch) runs unchanged through its period argument, with the
+workload at 40 MHz pixels, and no check is removed or loosened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - bad input, where; result
+   * - locked bench at 10.0 ns (the sign-off's bench item with the copy's
+       design description, ``make fast-trial-bench`` on release 2.1's copy)
+     - every run of the bench, the workload's post-match time against
+       10,000 cycles
+     - 16 of 17 runs pass and the post-match time is 8,762 cycles; the
+       ``overrun`` run fails on its ``STATUS`` sample coverage, listed in
+       ``signoff/pending`` (run 19)
+   * - bus proofs (``make fast-proof``)
+     - release 2.1's 10 checks of ``tests/errata/core_reset.py`` on release
+       3.0's copy
+     - the variants of ``make func-proof`` on release 2.1; all 10 hold
+       (run 20)
+   * - handover (``make fast-handover``, in CI)
+     - the RANSAC unit bench with ``fast/handover/handover_check.sv`` bound
+       in: no lane counts in a handover cycle or for the next hypothesis,
+       every entry counted within 7 clocks
+     - a copy with a seventh lane stage must fail in the handover cycle
+       alone, losing entry 254, and one with an eighth must also fail the
+       7-clock path; being written, not yet run
+   * - scan shift (``make fast-scan-shift``)
+     - every chain of release 3.0's netlist shifts its pattern
+     - as for the frozen layout; 8 chains of 753 to 754 flops, 4 lockup
+       latches, PASS (run 20)
+   * - four-state reset check (``make fast-xprop``)
+     - no control output unknown after reset, on the copy's RTL
+     - as for the frozen layout; PASS (run 20)
+   * - floorplan and scan (``make fast-check-floorplan``, in CI)
+     - release 2.0's items with release 3.0's settings: 2:1, 60% within 1
+       point, macros, pins, layers, 8 chains within 2%
+     - the frozen placement fails the die and utilisation items (``make
+       fast-check-test``, in CI); 59.25% placed (run 20)
+   * - spares, banned cells, macros (``make fast-checks``)
+     - release 1.1's mix and reach in every group, no banned instance at any
+       stage, macros and pins as in release 2.1
+     - as for release 2.0; not part of run 20
+   * - clock aim (``make fast-clock-report``)
+     - insertion delay at most 4.0 ns and skew at most 0.7 ns at ss
+     - ``tests/clock/run.py`` in ``make compact-check-test``; not part of
+       run 20, whose sign-off read a skew of 0.564 ns
+   * - IR share (``scripts/ir_share.py`` in ``make signoff-fast``)
+     - the static drop of each rail in the sign-off report at most 0.39%
+     - ``tests/ir/run.py`` in ``make fast-check-test`` (in CI): a VSS drop
+       of 0.39039%, a rail missing, an unread figure, a failed IR check, a
+       report without one and no report must each fail; 0.370% and 0.369%
+       (run 20)
+
+Weaknesses of release 3.0's checks:
+
+* The ``overrun`` run's 20 frames do not sample every core cycle between a
+  frame's end and RANSAC at 10.0 ns, so ``STATUS.matching`` across that gap
+  is covered there only at 12.5 ns, on the same RTL. The bench may not be
+  changed for release 3.0.
+* The handover check, which alone fails a seventh lane stage, has not yet
+  run. Until it does, the handover rests on the unchanged RTL and the
+  workload's match with the model.
+* ``make fast-proof`` runs release 2.1's proofs on release 3.0's copy but
+  not their failing variants, which were seen to fail on release 2.1's
+  identical bus side.
+* Every bench run is on the RTL and sees no timing. The 10.0 ns period is
+  judged by the sign-off's timing, with paths through the SRAMs on their
+  typical view, and the sign-off's gate-level simulation of release 3.0's
+  netlist has not yet run.
+* The hold figure of run 20 at ff predates the hold repair of the last
+  stage, and the clock skew is above the 0.45 ns aim, though within the
+  0.7 ns limit.
+
+Continuous integration
+----------------------
+
+``make test`` (run by ``.ci/run``) holds every release to the checks that fit
+in CI. It took 25 minutes on a clean clone, with a release run sharing the
+machine, before release 3.0's targets joined it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - targets
+   * - frozen design
+     - the model's checks and the generated cases, the sign-off command's
+       lock, design, bench, coverage and mutant checks, synthesis and the
+       flow through placement, equivalence of the synthesised and placed
+       netlists with the RTL, the early sign-off on the placement, the
+       floorplan and scan check and its bad input, the proofs of four
+       surviving mutants
+   * - 1.0 and 1.1
+     - the updated kit's test, the tests of the ECO and spare checks on bad
+       inputs
+   * - 1.2
+     - the released sources' digest, the lock, design and bench checks of
+       the patched copy, the errata and power-up proofs, the tests of its
+       own checks on bad inputs
+   * - 2.0
+     - synthesis and placement, its floorplan check, the early sign-off on
+       its placement, the tests of its own checks on bad inputs
+   * - 2.1
+     - its proofs, its bench checks on its own and on release 1.2's copy,
+       the tests of its change check on bad inputs
+   * - 3.0
+     - synthesis and placement at 10.0 ns, its floorplan check, the early
+       sign-off on its placement, the tests of its floorplan and IR share
+       checks on bad inputs, the handover check
