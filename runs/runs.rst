@@ -193,3 +193,22 @@ linked in the first column.
      - no global route of its own (ECO)
      - 0
      - 37,263 without the spares; 35 cells added, 6 removed
+   * - :doc:`19_release_3_0_trial`
+     - 16 lanes, updated kit, release 2.1 copy at 10.0 ns
+     - locked testbench at 10.0 ns; placed trial taken to the final layout;
+       sign-off slack, clocks, electrical, power and ir
+     - +0.069 (flow), +0.259 (sign-off)
+     - 0 on ``clk``
+     - +0.090 (flow), +0.074 (sign-off)
+     - 4 after the tree
+     - 0
+     - 39,443
+   * - :doc:`20_release_3_0`
+     - 16 lanes, updated kit, release 3.0 copy at 10.0 ns
+     - GDS, own checks, hand-off; sign-off slack and electrical
+     - -0.007 (flow), +0.250 (sign-off)
+     - -0.007 (flow), 0 (sign-off)
+     - +0.143 (flow), +0.135 (sign-off)
+     - 2 before the tree, 1 after it
+     - 0
+     - 39,726
