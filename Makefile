@@ -301,7 +301,7 @@ test: model cases function place equiv early check-floorplan check-floorplan-bad
   metal-sources metal-function errata-proof metal-check-test \
   compact-place compact-check-floorplan compact-early compact-check-test \
   func-proof func-bench func-check-test \
-  fast-place fast-check-floorplan fast-early fast-check-test fast-handover
+  fast-place fast-check-floorplan fast-early fast-check-test fast-handover fast-same-sources
 
 clean:
 	rm -rf $(BUILD)

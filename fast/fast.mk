@@ -227,7 +227,7 @@ fast-handoff: $(FAST_GDS) fast-checks
 # the static drop of each rail is then held to the share of the chip's grid
 FAST_IR_SHARE := 0.39
 
-signoff-fast: fast fast-checks fast-scan-shift fast-xprop fast-proof fast-handover fast-handoff
+signoff-fast: fast fast-checks fast-scan-shift fast-xprop fast-proof fast-handover fast-same-sources fast-handoff
 	signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_fast; status=$$?; \
 	  python3 scripts/ir_share.py --report build/signoff/$(TOP)_fast/report.json --share $(FAST_IR_SHARE) || exit 1; \
 	  exit $$status
@@ -255,3 +255,15 @@ fast-proof: $(FAST_DESIGN)
 	done; \
 	test -z "$$failed" || { echo "fast-proof: failed on release 3.0's copy:$$failed"; exit 1; }
 include fast/handover.mk
+
+# release 3.0's RTL, testbench and model are release 2.1's, file for file, so
+# that release 2.1's coverage and mutant runs at 12.5 ns stand for them while
+# the locked testbench's overrun run misses at 10.0 ns. The bad input is the
+# copy with one line of the verify lane changed
+.PHONY: fast-same-sources
+fast-same-sources: $(FAST_DESIGN) $(FUNC_DESIGN)
+	for folder in rtl tb model; do diff -r $(FUNC_SRC)/$$folder $(FAST_SRC)/$$folder || exit 1; done
+	rm -rf $(FAST)/sources_bad && cp -r $(FAST_SRC)/rtl $(FAST)/sources_bad
+	sed -i '0,/issue_sram <= issue;/s//issue_sram <= 1'"'"'b0;/' $(FAST)/sources_bad/verify_lane.v
+	! diff -rq $(FUNC_SRC)/rtl $(FAST)/sources_bad > /dev/null
+	echo "fast-same-sources: PASS, release 3.0's rtl, tb and model equal release 2.1's; the changed copy differs"
