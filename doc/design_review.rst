@@ -620,8 +620,8 @@ workspace, neither of them from a clean checkout.
        added.
      - the locked workload at 256 keypoints on release 2.1's copy at
        10.0 ns passes (run 19); ``make fast-handover``, the RANSAC unit bench
-       with a handover checker that must fail on a copy with a seventh
-       stage, is being written; open
+       with a handover checker, passes on release 3.0's copy and fails on
+       copies with a seventh and an eighth stage (run 21); passing
    * - S2
      - The core side of the bus crossing cannot take a cycle. The core
        registers sample ``STATUS`` and raise the acknowledge on the 4th
@@ -635,7 +635,7 @@ workspace, neither of them from a clean checkout.
        for ``core_up``. A failing path there is closed by placement and
        sizing, never by a stage. None failed, and no stage was added.
      - release 2.1's 10 bus proofs hold on release 3.0's copy (``make
-       fast-proof``, run 20); the ``core_up`` time check passes at 10.0 ns
+       fast-proof``, run 21); the ``core_up`` time check passes at 10.0 ns
        (run 19); passing, with the ``overrun`` run under S7
    * - S3
      - The sign-off would time the design at 12.5 ns. The released common
@@ -650,9 +650,9 @@ workspace, neither of them from a clean checkout.
        (``signoff/genoa_lre_fast.common.toml``) and a design description at
        10.0 ns. ``constraints/`` and ``signoff/genoa_lre.common.toml`` stay
        as released.
-     - the sign-off timing of runs 19 and 20 at 10.0 ns; the
-       released-sources digest (``make metal-sources``, in CI); the sdc
-       item awaits release 3.0's whole sign-off; open
+     - the sdc and constrained items of release 3.0's sign-off pass at
+       10.0 ns (run 21); the released-sources digest (``make
+       metal-sources``, in CI) passes; passing
    * - S4
      - The utilisation figure was wrong. Release 2.0's cells and macros in
        its core with 4 to 8% more cell area give 60.2 to 60.6%, not 62%,
@@ -660,8 +660,8 @@ workspace, neither of them from a clean checkout.
      - low
      - About 60.5%, at most 61%, which allows about 58,600 um2 (11%) of
        added cells.
-     - release 3.0's floorplan check: 59.25% placed, 59.86% after the tree
-       (run 20); passing
+     - release 3.0's floorplan check: 59.25% placed, 59.79% after the tree
+       (run 21); passing
    * - S5
      - The post-match spare is per window, not per frame. At 256 keypoints
        the window may grow from 132 to 151 cycles, and its floor of 124

@@ -40,7 +40,7 @@ delivered in two parts of the same function and ports:
    * - 3.0
      - release 2.1's function and place with ``clk`` at 100 MHz
        (*Release 3.0*), not yet signed off
-     - run 20, in the workspace
+     - run 21, clean checkout at ``225c89b``
 
 Run 18 rebuilt and signed off the frozen design and releases 1.0 to 2.1 from a
 clean checkout at commit ``6335bee``, each with SIGNOFF PASS, and every
@@ -1618,16 +1618,15 @@ specification*, section *Release 3.0: 100 MHz speed grade*). It takes release
 no port, cycle or register changes. The cells are placed and routed anew, so
 the netlist, parasitics, timing models, spare list and supply feed points are
 its own, and the chip must take its views as one set. The figures below are
-from run 20 in the workspace, which is not yet a clean-checkout run and ran
-only the sign-off's slack, clock, electrical, power and IR checks, and
-release 3.0 is not signed off (*Open items*). The clock figures are the
-sign-off's, and the project's clock report is not part of run 20.
+from run 21, the sign-off of a clean checkout at commit ``225c89b``, and the
+latest sink from the project's clock report on the same database (run 20).
+Release 3.0 is not signed off (*Open items*).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 3.0 (run 20)
+     - release 3.0 (run 21)
    * - ``clk``
      - 10.0 ns minimum period, with ``pix_clk`` and ``hclk`` as in release
        2.1
@@ -1644,9 +1643,10 @@ sign-off's, and the project's clock report is not part of run 20.
        of 0.39% a rail, so the top keeps the 1.61% of the 2% that it was
        planned with
    * - mean ``clk`` arrival at the registers
-     - 3.453 ns at ss, 1.954 ns at tt, 1.315 ns at ff
-   * - ``clk`` skew at ss
-     - 0.564 ns
+     - 3.453 ns at ss, 1.954 ns at tt, 1.315 ns at ff (sign-off)
+   * - ``clk`` latest sink and skew at ss
+     - 3.946 ns and 0.544 ns (project's clock report), 0.563 ns skew by the
+       sign-off; the earliest sinks are SRAM clock pins
    * - port budgets
      - release 2.1's, in ns, so the transform outputs keep 6.0 ns outside
        the block and have 3.6 ns inside it
@@ -1666,9 +1666,13 @@ held at 0 in functional operation.
 timing model (ss, tt and ff) is written in a session that loads that corner
 alone, as in *Timing views*, and the constraints are release 3.0's own in
 ``fast/constraints``. The SDC of both modes and the views' constraints
-therefore carry ``clk`` at 10.0 ns and the 10.0 ns bounds. Run 20 wrote no
-hand-off, so the minimum periods, reference pins and file sizes of release
-3.0's views are not given here.
+therefore carry ``clk`` at 10.0 ns and the 10.0 ns bounds. The views are
+timed on the flow's extraction, which reads the Hessian's response adder at
+-0.007 ns of setup at ss (a minimum period of 10.007 ns by the ss view),
+against +0.250 ns on the sign-off's extraction. Hold at ff reads +0.143 ns
+there. The ``clk`` reference pin of both modes is
+``u_line_buffers.vessel_column_y[2]$_DFF_PN0_/CLK`` (mean arrival 3.461 ns
+at ss).
 
 ``make fast`` builds the layout from the committed files, ``make
 fast-checks`` runs the project's checks, and ``make signoff-fast`` runs
@@ -1683,9 +1687,14 @@ Open items
 * Release 3.0 is not signed off. The locked bench's ``overrun`` run fails at
   a 10.0 ns core period, because its 20 frames do not sample every core
   cycle between a frame's end and RANSAC, and it stands in
-  ``signoff/pending`` as a matter of the bench. Its hold figure predates the
-  last stage's hold repair, its handover check is not yet run, and no
-  clean-checkout run has built it.
+  ``signoff/pending`` as a matter of the bench, with the coverage, mutant and
+  gate-simulation runs that need it to pass. Release 2.1's coverage and
+  mutants stand in, since the RTL and testbench are the same file for file.
+* Release 3.0's timing views, on the flow's extraction, read -0.007 ns of
+  setup at ss on the Hessian's response adder, where the sign-off reads
+  +0.250 ns. Its clock skew of 0.544 ns misses the 0.45 ns aim, and global
+  route before the tree has 2 tracks over on met2 at the west edge of the
+  north keypoint-table macro.
 * The core reset with ``hclk`` stopped and the power-up case stay errata of
   releases 1.0 to 2.0 (1.2 and 2.0 for power-up), with the power-up rule as
   the workaround, and release 2.1 fixes both (*Genoa-LRE interface*, section

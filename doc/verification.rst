@@ -1378,40 +1378,45 @@ workload at 40 MHz pixels, and no check is removed or loosened.
      - release 2.1's 10 checks of ``tests/errata/core_reset.py`` on release
        3.0's copy
      - the variants of ``make func-proof`` on release 2.1; all 10 hold
-       (run 20)
+       (run 21)
    * - handover (``make fast-handover``, in CI)
      - the RANSAC unit bench with ``fast/handover/handover_check.sv`` bound
        in: no lane counts in a handover cycle or for the next hypothesis,
        every entry counted within 7 clocks
      - a copy with a seventh lane stage must fail in the handover cycle
-       alone, losing entry 254, and one with an eighth must also fail the
-       7-clock path; being written, not yet run
+       alone, losing entries 254 and 255, and one with an eighth must also
+       fail the 7-clock path; release 3.0's copy passes (32,768 entries,
+       the last counted in cycle 1, at most 6 clocks), the seventh-stage
+       copy fails with 256 counts in a handover cycle and the eighth with
+       64,056 past 7 clocks (run 21)
    * - scan shift (``make fast-scan-shift``)
      - every chain of release 3.0's netlist shifts its pattern
      - as for the frozen layout; 8 chains of 753 to 754 flops, 4 lockup
-       latches, PASS (run 20)
+       latches, PASS (run 21)
    * - four-state reset check (``make fast-xprop``)
      - no control output unknown after reset, on the copy's RTL
-     - as for the frozen layout; PASS (run 20)
+     - as for the frozen layout; PASS (run 21)
    * - floorplan and scan (``make fast-check-floorplan``, in CI)
      - release 2.0's items with release 3.0's settings: 2:1, 60% within 1
        point, macros, pins, layers, 8 chains within 2%
      - the frozen placement fails the die and utilisation items (``make
-       fast-check-test``, in CI); 59.25% placed (run 20)
+       fast-check-test``, in CI); 59.25% placed (run 21)
    * - spares, banned cells, macros (``make fast-checks``)
      - release 1.1's mix and reach in every group, no banned instance at any
        stage, macros and pins as in release 2.1
-     - as for release 2.0; not part of run 20
+     - as for release 2.0; PASS, with release 2.1's supply pins left out,
+       since they follow the tighter met5 straps (run 21)
    * - clock aim (``make fast-clock-report``)
      - insertion delay at most 4.0 ns and skew at most 0.7 ns at ss
-     - ``tests/clock/run.py`` in ``make compact-check-test``; not part of
-       run 20, whose sign-off read a skew of 0.564 ns
+     - ``tests/clock/run.py`` in ``make compact-check-test``; 3.946 ns and
+       0.544 ns, PASS (run 21)
    * - IR share (``scripts/ir_share.py`` in ``make signoff-fast``)
      - the static drop of each rail in the sign-off report at most 0.39%
      - ``tests/ir/run.py`` in ``make fast-check-test`` (in CI): a VSS drop
        of 0.39039%, a rail missing, an unread figure, a failed IR check, a
-       report without one and no report must each fail; 0.370% and 0.369%
-       (run 20)
+       report without one and no report must each fail; the first trial's
+       report (0.39039% on VSS, run 19) fails; 0.370% and 0.369%, PASS
+       (run 21)
 
 Weaknesses of release 3.0's checks:
 
@@ -1419,19 +1424,23 @@ Weaknesses of release 3.0's checks:
   frame's end and RANSAC at 10.0 ns, so ``STATUS.matching`` across that gap
   is covered there only at 12.5 ns, on the same RTL. The bench may not be
   changed for release 3.0.
-* The handover check, which alone fails a seventh lane stage, has not yet
-  run. Until it does, the handover rests on the unchanged RTL and the
-  workload's match with the model.
+* The handover check follows entries by the signal names of the RANSAC
+  unit and its two lanes, runs only the unit bench's two directed runs at
+  256 keypoints, and does not check which hypothesis's coefficients each
+  lane stage uses. Its check for a count with no entry in flight has not
+  been seen to fail.
+* Coverage and mutants can't run on release 3.0's copy while the
+  ``overrun`` run misses, so release 2.1's figures at 12.5 ns stand in for
+  the same RTL and testbench (``make fast-same-sources``).
 * ``make fast-proof`` runs release 2.1's proofs on release 3.0's copy but
   not their failing variants, which were seen to fail on release 2.1's
   identical bus side.
 * Every bench run is on the RTL and sees no timing. The 10.0 ns period is
   judged by the sign-off's timing, with paths through the SRAMs on their
-  typical view, and the sign-off's gate-level simulation of release 3.0's
-  netlist has not yet run.
-* The hold figure of run 20 at ff predates the hold repair of the last
-  stage, and the clock skew is above the 0.45 ns aim, though within the
-  0.7 ns limit.
+  typical view. The sign-off's gate-level simulation of the synthesised and
+  final netlists passed 22 of 24 runs in run 21 and missed in ``overrun``
+  alone, at the same time and core cycle as on the RTL.
+* The clock skew is above the 0.45 ns aim, though within the 0.7 ns limit.
 
 Continuous integration
 ----------------------
