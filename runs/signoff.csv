@@ -41,6 +41,20 @@ genoa_lre_eco,setup_slack_ns,0.539302
 genoa_lre_eco,synth_cells,23258
 genoa_lre_eco,timed_endpoints,34180
 genoa_lre_eco,wire_length_um,2.15222e+06
+genoa_lre_fast,bench_post_match_cycles,8762
+genoa_lre_fast,cell_area_um2,500668
+genoa_lre_fast,core_area_um2,4.49444e+06
+genoa_lre_fast,die_area_um2,4.5906e+06
+genoa_lre_fast,excepted_endpoints,3469
+genoa_lre_fast,exceptions,21
+genoa_lre_fast,hold_slack_ns,0.134885
+genoa_lre_fast,max_delays_ns,10
+genoa_lre_fast,period_ns,10
+genoa_lre_fast,power_mw,146.825
+genoa_lre_fast,setup_slack_ns,0.250408
+genoa_lre_fast,synth_cells,25459
+genoa_lre_fast,timed_endpoints,34339
+genoa_lre_fast,wire_length_um,2.20421e+06
 genoa_lre_func,bench_post_match_cycles,8762
 genoa_lre_func,cell_area_um2,475780
 genoa_lre_func,core_area_um2,4.49444e+06
