@@ -45,7 +45,10 @@ delivered in two parts of the same function and ports:
 Run 18 rebuilt and signed off the frozen design and releases 1.0 to 2.1 from a
 clean checkout at commit ``6335bee``, each with SIGNOFF PASS, and every
 recorded sign-off figure came out within 0.1% of its record, apart from the
-frozen design's wire length (0.6% lower).
+frozen design's wire length (0.6% lower). Run 21 repeated that from a clean
+checkout at commit ``225c89b`` with release 3.0 added, with the same
+verdicts and figures for the six, and SIGNOFF FAIL for release 3.0 (*Open
+items*).
 
 Each table names the run that made its figures. Figures read from the views
 and the layout reports come from the hand-off of each run, and figures that

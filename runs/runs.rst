@@ -212,3 +212,14 @@ linked in the first column.
      - 2 before the tree, 1 after it
      - 0
      - 39,726
+   * - :doc:`21_release_3_0_clean`
+     - all seven layouts
+     - clean-checkout ``make signoff-fast signoff`` with ``--release``: SIGNOFF
+       PASS for the frozen design and releases 1.0 to 2.1, SIGNOFF FAIL for
+       release 3.0 on the locked testbench's ``overrun`` run and the record
+     - release 3.0 -0.007 (flow), +0.250 (sign-off)
+     - 0 (sign-off)
+     - release 3.0 +0.143 (flow), +0.135 (sign-off)
+     - release 3.0 2 before the tree
+     - 0
+     - release 3.0 43,351 (sign-off's count)
