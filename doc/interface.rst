@@ -116,12 +116,14 @@ A pixel is taken on each rising edge of ``pix_clk`` with ``pix_valid`` high.
 ``pix_sof``, ``pix_eol`` and ``pix_eof`` are read only with ``pix_valid``.
 The port never stalls. Pixels arrive at most one per ``pix_clk`` cycle and are
 consumed one per ``clk`` cycle, so the FIFO does not fill while both domains
-run.
+run. This needs a ``clk`` period shorter than the ``pix_clk`` period, and so
+does the start after ``pix_rst_n`` given under Resets. Apart from that, the
+``clk`` period may be any from 12.5 ns (10.0 ns in release 3.0) up.
 
-Pixels that reach the port while the core is in reset, or before the core has
-acknowledged the pixel side after either reset, are dropped and counted in
-``PIXEL_DROPS``. Pixels presented while ``pix_rst_n`` is low are ignored and
-not counted.
+Pixels that reach the port while the core is in reset, and after it until the
+pixel side takes pixels again (see Resets), are dropped and counted in
+``PIXEL_DROPS``. Pixels presented while ``pix_rst_n`` is low, or before the
+8th rising ``pix_clk`` edge after it rises, are ignored and not counted.
 
 Transform port
 --------------
@@ -226,6 +228,8 @@ Bus registers
      - 0 ``core_up``: the core is out of reset and answers
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both 1.
+``IRQ_STATUS.result`` is set for every result, including one that is dropped
+at the transform port, which sets ``result_dropped`` as well.
 ``IRQ_STATUS.core_reset`` is set when the core is seen going into reset.
 ``BUS_STATUS.core_up`` rises at the 18th rising ``clk`` edge after ``rst_n``
 rises (two edges in the reset synchroniser, then 16 cycles). A read
@@ -322,6 +326,11 @@ set and cleared by software, and cleared by ``rst_n``. ``FRAME_COUNT`` and
 dropped at the transform port; ``LAST_FRAME`` follows every registered
 frame.
 
+``STATUS.detecting`` is 1 from an accepted frame's start at the core until
+its end or fault leaves the detector, an overrun frame included, and 0 while
+an ignored frame arrives. ``STATUS.ransac`` may read 1 for up to two core
+cycles of a frame with ``M`` < 3.
+
 Where requests meet
 -------------------
 
@@ -365,10 +374,13 @@ Where requests meet
        512 lines when its 512th line ends without ``pix_eof``. A frame that
        is both bad and overrun counts as bad.
    * - pixel FIFO full
-     - cannot happen while both domains run; pixels that find the FIFO
-       closed are dropped and counted in ``PIXEL_DROPS``
+     - cannot happen while both domains run with a ``clk`` period shorter
+       than the ``pix_clk`` period. A pixel that finds the FIFO full or
+       closed is dropped and counted in ``PIXEL_DROPS``.
    * - frame starts while ``CONTROL.enable`` or ``CONTROL.map_ready`` is 0
-     - the frame is ignored: nothing is written and there is no result
+     - the frame is ignored: nothing is written and there is no result. It
+       is not counted in ``SKIP_COUNT`` and sets no ``IRQ_STATUS`` bit,
+       whatever its lines.
 
 Resets
 ------
@@ -386,16 +398,24 @@ Resets
        abandoned with no result; ``xf_valid`` is low
      - bus registers keep their values and ``IRQ_STATUS.core_reset`` is set;
        core accesses get ERROR while the core is in reset; the pixel side
-       drops and counts pixels until the core acknowledges it
+       drops and counts pixels until the 4th rising ``pix_clk`` edge after
+       the 5th rising ``clk`` edge after ``rst_n`` rises, which takes the
+       first pixel. Each crossing may add one edge of its own clock. At the
+       rated clocks release 2.1 takes the first pixel at exactly that edge.
      - a core register access that starts in the first ``hclk`` cycle after
        ``BUS_STATUS.core_up`` reads 1 is served
    * - ``pix_rst_n``
      - the pixel FIFO's write side and ``PIXEL_DROPS`` clear
-     - a frame that was arriving is bad and skipped; registration of an
-       earlier frame and the result are not affected
+     - the arriving frame is counted bad in ``SKIP_COUNT`` by the 20th
+       rising ``clk`` edge after ``pix_rst_n`` falls and sets
+       ``IRQ_STATUS.frame_skipped``; registration of an
+       earlier frame and the result are not affected. A frame whose
+       ``pix_eof`` was taken less than two ``clk`` periods before
+       ``pix_rst_n`` falls may be registered or counted bad, and one whose
+       ``pix_sof`` was taken that late may be lost with no count.
      - pixels are accepted from the 8th rising ``pix_clk`` edge after
-       ``pix_rst_n`` rises; a pixel before that is ignored, and a frame
-       whose ``pix_sof`` is ignored is skipped up to the next ``pix_sof``
+       ``pix_rst_n`` rises, and a frame whose ``pix_sof`` comes earlier is
+       skipped up to the next ``pix_sof``
    * - ``hresetn``
      - bus registers return to reset values; a core access in progress ends
        without a response, and its handshake with the core finishes with its

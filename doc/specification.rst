@@ -148,7 +148,8 @@ Reference map
 The map has 512 entries of two words in two 512 x 32 SRAMs, written over the
 bus. Word 0 is the descriptor. Word 1 holds ``x`` in bits 9:0, ``y`` in bits
 18:10 and a valid bit in bit 31. Entries whose valid bit is 0 are never
-matched.
+matched. Map words read back as written, in all 32 bits, and matching uses
+only the fields listed here.
 
 Matcher
 -------

@@ -811,10 +811,10 @@ changes a clock while it runs. ``+pixel_start_edge=N`` moves the
 second ``pix_sof`` of ``reset_pixel`` to edge ``N`` after the release (8
 unless given), to find where a design starts to accept pixels.
 
-The bench takes these readings of the interface:
+``reset_pixel`` expects ``PIXEL_DROPS`` to read 0 after its pixel reset, by
+the interface's rule on ignored pixels (*Pixel port*). The bench takes these
+readings of the interface:
 
-* Pixels that arrive while ``pix_rst_n`` is low, or before the 8th edge after
-  it rises, are ignored and not counted in ``PIXEL_DROPS``.
 * After a core reset in mid-frame, ``PIXEL_DROPS`` lies between the pixels
   that arrived while ``rst_n`` was low less 8 and the same count plus 64.
 * At power-up ``rst_n`` is released before ``hresetn``, and ``IRQ_STATUS``
