@@ -1,0 +1,14 @@
+# release 2.2 runs release 2.0's settings and the frozen design's stage
+# scripts, linked from this folder, with its own constraints
+source [file join [file dirname [info script]] .. genoa_lre_compact setup.tcl]
+set flow_dir $flow_root/flow/genoa_lre_fix
+
+set constraints_dir $flow_root/fix/constraints
+set sdc_file $constraints_dir/${design}_flow.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+}
+
+# hold on the routed database's extraction, which reads about 0.04 ns above
+# sign-off, for the 0.05 ns aim at sign-off
+set routed_hold_margin 0.09
