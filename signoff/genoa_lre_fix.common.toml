@@ -58,52 +58,64 @@ reason = "in shift the reset pins are held inactive by the tester and test_mode 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "pix_rst_n"]
-reason = "asserted asynchronously and released through a two-flop reset synchroniser in its own domain"
+reason = "asserted asynchronously and released through a two-flop reset synchroniser in its own domain; pix_rst_n also reaches the hclk side through reset synchronisers there, which hold PIXEL_DROPS"
 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "the AHB system asserts hresetn asynchronously and releases it on hclk, so the release is synchronous to the only domain it resets"
+reason = "the AHB system asserts hresetn asynchronously and releases it within the AHB inputs' window after an hclk edge, where recovery and removal are timed; it resets only hclk registers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2"]
+to = ["u_pixel_fifo.u_read_pointer_sync.stage1", "u_pixel_fifo.u_read_pointer_sync.stage2", "u_pixel_fifo.write_binary", "u_pixel_fifo.write_gray"]
+reason = "the FIFO pointers and their synchronisers are cleared only while both sides' synchronised resets are low, so the side whose reset is released first sees the clear as already done; while either side is down no pointer moves, so every cleared flop holds 0 at its input when the clear is released"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pixel_reset.stage2"]
+to = ["u_pixel_fifo.read_binary", "u_pixel_fifo.read_gray", "u_pixel_fifo.u_write_pointer_sync.stage1", "u_pixel_fifo.u_write_pointer_sync.stage2"]
+reason = "the same clear of the FIFO pointers seen from the core side: it needs the pixel side's reset and the core's together, and no pointer moves while either side is down"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pixel_fifo.write_gray", "u_pixel_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers"
+reason = "Gray-coded FIFO pointers, which a reset of one side alone leaves unchanged and both together clear while nothing samples them"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pixel_fifo.pixel_request", "u_pixel_fifo.pixel_acknowledge", "u_pixel_fifo.core_request", "u_pixel_fifo.core_acknowledge"]
-reason = "levels of the FIFO's link handshake between the two sides' resets"
+reason = "levels of the FIFO's link handshake, which each side's reset sets and which stay set until the other side acknowledges them"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.access_request", "u_core_registers.access_acknowledge", "u_core_registers.core_up"]
-reason = "four-phase request and acknowledge of a core access, and the core's up level"
+reason = "four-phase request and acknowledge of a core access, and the core's up level; the core's reset clears the request and the first stages on hclk through its synchroniser there, and hresetn leaves them alone"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_registers.event_result_toggle", "u_core_registers.event_skip_toggle", "u_core_registers.event_drop_toggle"]
-reason = "event toggles, each changes at most once every several hclk cycles"
+reason = "event toggles, each changes at most once every several hclk cycles; the core's reset returns them to 0, which the bus side takes one stage after core_up so that it is never counted as an event, and hresetn leaves their synchroniser alone"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pixel_fifo.pixel_drops_gray"]
-reason = "Gray-coded saturating counter of dropped pixels"
+reason = "Gray-coded saturating counter of dropped pixels. pix_rst_n clears it at once from any value, and PIXEL_DROPS is held at 0 on hclk from before a value mixed by that clear can reach it until after the cleared count has passed the synchroniser and its two further stages"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_pixel_fifo.entries"]
 to = ["u_pixel_fifo.pixel_data", "u_pixel_fifo.pixel_eof", "u_pixel_fifo.pixel_eol", "u_pixel_fifo.pixel_sof"]
-reason = "FIFO words are read only once the synchronised Gray write pointer shows them written, and stay unchanged until the read pointer passes them"
+reason = "FIFO words are read only once the synchronised Gray write pointer shows them written, and stay unchanged until the read pointer passes them; the words have no reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.access_write", "u_ahb_slave.request_address", "u_ahb_slave.access_write_data"]
 to = ["u_core_registers.held_write", "u_core_registers.held_address", "u_core_registers.held_write_data"]
-reason = "held stable by the bus side while its request is high, and taken by the core on the synchronised request"
+reason = "held stable by the bus side while its request is high, and taken by the core on the synchronised request; they have no reset, and load only while the request is low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_registers.access_read_data", "u_core_registers.access_error"]
 to = ["u_ahb_slave.core_read_data", "u_ahb_slave.core_error"]
-reason = "held stable by the core while its acknowledge is high, and taken by the bus side on the synchronised acknowledge"
+reason = "held stable by the core while its acknowledge is high, and taken by the bus side on the synchronised acknowledge; neither side resets them"

@@ -27,7 +27,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 repair_design -slew_margin $slew_margin
 set cells [note_changes $start_cells "slew or capacitance on the extracted routes"]
 repair_timing -hold -hold_margin $routed_hold_margin
-note_changes $cells "hold at the fast corner on the extracted routes"
+set cells [note_changes $cells "hold at the fast corner on the extracted routes"]
+
+# hold repair may size a driver down below what its net's slew needs
+if {[info exists slew_after_hold] && $slew_after_hold} {
+  repair_design -slew_margin $slew_margin
+  note_changes $cells "slew or capacitance after the hold repair"
+}
 set changed [changed_since $start_cells]
 puts "repair: [dict size $changed] cells added or resized"
 legalise $changed

@@ -12,3 +12,8 @@ if {[info exists ::env(SDC)]} {
 # hold on the routed database's extraction, which reads about 0.04 ns above
 # sign-off, for the 0.05 ns aim at sign-off
 set routed_hold_margin 0.09
+
+# the last repair's hold pass sized a driver of an SRAM data pin down from
+# buf_6 to buf_2, 0.52 ns of slew on its 234 um net, so slew is repaired
+# again after it
+set slew_after_hold 1
