@@ -181,7 +181,11 @@ function:
 # command's --record and --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-frozen signoff-eco signoff-spares signoff-metal signoff-compact signoff-func signoff-fast
+signoff: signoff-frozen signoff-fix signoff-fast
+
+# the ECO and metal-only stages of releases 1.0 to 1.2 and 2.1, and the
+# sign-off of releases 1.0 to 2.1, which rests on them, are outside signoff and
+# test: releases 2.2 and 3.0 are laid out anew and take no database of theirs
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -254,6 +258,7 @@ include eco/metal/metal.mk
 include flow/genoa_lre_compact/compact.mk
 include eco/func/func.mk
 include fast/fast.mk
+include fix/fix.mk
 
 spares-checks: $(SPARE_GDS) $(KIT)/kit.txt
 	python3 scripts/spare_check.py count --def $(SPARE_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
@@ -298,9 +303,10 @@ metal-function: $(METAL_DESIGN)
 
 # continuous integration
 test: model cases function place equiv early check-floorplan check-floorplan-bad kit-test eco-check-test spare-check-test mutant-proof \
-  metal-sources metal-function errata-proof metal-check-test \
+  metal-sources metal-function errata-proof \
   compact-place compact-check-floorplan compact-early compact-check-test \
-  func-proof func-bench func-check-test \
+  func-proof func-bench \
+  fix-place fix-check-floorplan fix-early fix-bench fix-pixel-proof fix-bus-proof \
   fast-place fast-check-floorplan fast-early fast-check-test fast-handover fast-same-sources
 
 clean:

@@ -160,7 +160,7 @@ fast-paths: $(FAST_LAYOUT)/$(PATHS_STAGE).odb
 
 # release 3.0's own checks, each seen to fail in fast-check-test or in
 # compact-check-test: floorplan and scan with its own settings, the spare
-# groups, no banned cell at any stage, release 2.1's macros and signal pins,
+# groups, no banned cell at any stage, release 2.0's macros and signal pins (also release 2.1's),
 # and the clock at the slow corner against the 4.0 ns and 0.7 ns limits. The
 # supply pins are left out of the comparison, since they are the feed points
 # of the tighter met5 straps
@@ -173,13 +173,13 @@ FAST_LATENCY := 4.0
 FAST_SKEW := 0.7
 
 .PHONY: fast-check-floorplan fast-checks fast-clock-report fast-scan-shift fast-xprop fast-handoff \
-  fast-early fast-check-test fast-picture fast-congestion signoff-fast
+  fast-early fast-check-test fast-picture fast-congestion fast-congestion-map signoff-fast
 
 fast-check-floorplan: $(FAST_LAYOUT)/place.odb
 	python3 scripts/check_floorplan.py --settings $(FAST_FLOW)/setup.tcl \
 	  --def $(FAST_LAYOUT)/place.def --chains $(FAST_CHAINS)
 
-fast-checks: $(FAST_GDS) $(FUNC_LAYOUT)/final.odb $(KIT)/kit.txt fast-clock-report
+fast-checks: $(FAST_GDS) $(COMPACT_LAYOUT)/final.odb $(KIT)/kit.txt fast-clock-report
 	python3 scripts/check_floorplan.py --settings $(FAST_FLOW)/setup.tcl --def $(FAST_DEF) --chains $(FAST_CHAINS)
 	python3 scripts/spare_check.py count --def $(FAST_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt
 	python3 scripts/spare_check.py distance --def $(FAST_DEF)
@@ -189,7 +189,7 @@ fast-checks: $(FAST_GDS) $(FUNC_LAYOUT)/final.odb $(KIT)/kit.txt fast-clock-repo
 	for stage in $(FAST_STAGES); do \
 	  python3 scripts/eco_check.py banned --def $(FAST_LAYOUT)/$$stage.def --banned $(KIT)/banned.txt || exit 1; \
 	done
-	python3 scripts/eco_check.py macros --start $(FUNC_DEF) --final $(FAST_DEF) --except-pins VDD --except-pins VSS
+	python3 scripts/eco_check.py macros --start $(COMPACT_DEF) --final $(FAST_DEF) --except-pins VDD --except-pins VSS
 
 fast-clock-report: $(FAST_LAYOUT)/final.odb
 	LAYOUT_DIR=$(abspath $(FAST_LAYOUT)) KIT_DIR=$(abspath $(KIT_DIR)) CLOCK_DB=$(abspath $(FAST_LAYOUT))/final.odb \
@@ -238,12 +238,14 @@ fast-picture: $(FAST_LAYOUT)/final.odb
 
 # the floorplan judged at global route, from a route of the placement
 # before the tree
-fast-congestion: $(FAST_LAYOUT)/place.odb scripts/congestion_map.py
+fast-congestion-map: $(FAST_LAYOUT)/place.odb scripts/congestion_map.py
 	$(call run_fast_stage,global_route)
 	mkdir -p $(FAST_LAYOUT)/pictures
 	python3 scripts/congestion_map.py --def $(FAST_LAYOUT)/place.def --guides $(FAST_LAYOUT)/trial.guide \
 	  $(foreach lef,$(wildcard $(KIT_SRAMS)/lef/*.lef),--lef $(lef)) --out $(FAST_LAYOUT)/pictures/congestion.png
 	grep -A12 'Final congestion report' $(FAST_LAYOUT)/global_route.log | grep -E '^(met|Total)'
+
+fast-congestion: fast-congestion-map
 	cp $(FAST_LAYOUT)/pictures/congestion.png doc/congestion_3_0.png
 
 # release 2.1's bus proofs on release 3.0's copy, whose bus side is release 2.1's

@@ -32,6 +32,6 @@ lib = "build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 rcx = "build/kit/rcx/rules.openrcx.sky130A.min.calibre"
 
 [frozen]
-start = "build/genoa_lre_func/layout/final.def"
+start = "build/genoa_lre_compact/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.0 is placed and routed anew from synthesis, so its cells and wires are its own; the chip takes it in release 2.1's place, so the ports, pin shapes and places, the order of the pins along each edge and the outline stay release 2.1's"
+reason = "release 3.0 is placed and routed anew from synthesis, so its cells and wires are its own; the chip takes it in release 2.1's place, so the ports, pin shapes and places, the order of the pins along each edge and the outline stay release 2.1's, which are release 2.0's and are taken from release 2.0's layout"
