@@ -37,6 +37,7 @@ if {[info exists slew_after_hold] && $slew_after_hold} {
 set changed [changed_since $start_cells]
 puts "repair: [dict size $changed] cells added or resized"
 legalise $changed
+set before_antennas [cell_snapshot]
 
 # nets whose pins changed or sit on a new, resized or moved cell
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -88,6 +89,7 @@ for {set round 0} {$antennas > 0 && $round < 3} {incr round} {
   detailed_route {*}$route_options
   set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 }
+note_changes $before_antennas "antenna diodes on the rerouted nets"
 set violations 0
 if {[file exists $drc_report]} {
   set in [open $drc_report]

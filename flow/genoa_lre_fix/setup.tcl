@@ -17,3 +17,9 @@ set routed_hold_margin 0.09
 # buf_6 to buf_2, 0.52 ns of slew on its 234 um net, so slew is repaired
 # again after it
 set slew_after_hold 1
+
+# leaf clusters within 200 um: at 100 um the tree builder put two buffer
+# levels below a RANSAC gate copy of 25 sinks spread over 550 um, the latest
+# branch at 4.005 ns of insertion on the extracted routes, and at 150 um it
+# came to 4.008 ns; at 200 um the latest sink came to 3.964 ns
+set cluster_diameter 200.0
