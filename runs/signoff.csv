@@ -55,6 +55,20 @@ genoa_lre_fast,setup_slack_ns,0.250408
 genoa_lre_fast,synth_cells,25459
 genoa_lre_fast,timed_endpoints,34339
 genoa_lre_fast,wire_length_um,2.20421e+06
+genoa_lre_fix,bench_post_match_cycles,8762
+genoa_lre_fix,cell_area_um2,462243
+genoa_lre_fix,core_area_um2,4.49444e+06
+genoa_lre_fix,die_area_um2,4.5906e+06
+genoa_lre_fix,excepted_endpoints,3247
+genoa_lre_fix,exceptions,21
+genoa_lre_fix,hold_slack_ns,0.084024
+genoa_lre_fix,max_delays_ns,12.5
+genoa_lre_fix,period_ns,12.5
+genoa_lre_fix,power_mw,117.46
+genoa_lre_fix,setup_slack_ns,0.437261
+genoa_lre_fix,synth_cells,23043
+genoa_lre_fix,timed_endpoints,34406
+genoa_lre_fix,wire_length_um,2.06181e+06
 genoa_lre_func,bench_post_match_cycles,8762
 genoa_lre_func,cell_area_um2,475780
 genoa_lre_func,core_area_um2,4.49444e+06
