@@ -306,7 +306,7 @@ test: model cases function place equiv early check-floorplan check-floorplan-bad
   metal-sources metal-function errata-proof \
   compact-place compact-check-floorplan compact-early compact-check-test \
   func-proof func-bench \
-  fix-place fix-check-floorplan fix-early fix-bench fix-pixel-proof fix-bus-proof \
+  fix-place fix-check-floorplan fix-early fix-bench fix-bus-proof \
   fast-place fast-check-floorplan fast-early fast-check-test fast-handover fast-same-sources
 
 clean:

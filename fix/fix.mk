@@ -36,7 +36,7 @@ fix-congestion: fix-place scripts/congestion_map.py
 	$(MAKE) fast-congestion-map $(FIX_AS_FAST)
 	cp $(FIX_LAYOUT)/pictures/congestion.png doc/congestion_2_2.png
 
--include fix/bench.mk fix/pixel_proof.mk fix/bus_proof.mk
+include fix/bench.mk fix/pixel_proof.mk fix/bus_proof.mk
 
 signoff-fix: fix fix-checks fix-scan-shift fix-xprop fix-handoff fix-bench fix-pixel-proof fix-bus-proof
 	signoff run signoff/$(TOP)_fix.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_fix
