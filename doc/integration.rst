@@ -248,13 +248,22 @@ register.
      - 40% of the period
      - 40% of the period
      - 10
+   * - ``hresetn``, its rising edge (release 2.2)
+     - ``hclk``
+     - 10.0
+     -
+     -
 
 Every input, the clock ports included, was driven by
 ``sky130_fd_sc_hd__buf_4``, and every net was held to a transition of 0.5 ns,
 so the top must keep each input pin within 0.5 ns. Each output of the block is
-driven by a buffer or an inverter. The three resets have no input delay. They
-are bounded instead by 12.5 ns (10.0 ns in release 3.0) from the pin to the
-registers, without a hold check. Setup uncertainty was 0.4 ns on ``clk``,
+driven by a buffer or an inverter. ``rst_n`` and ``pix_rst_n`` have no input delay. They are bounded instead
+by 12.5 ns (10.0 ns in release 3.0) from the pin to the registers, without a
+hold check. In release 2.2 the release of ``hresetn`` is timed as the other
+AHB inputs are: the top must raise it at the pin between 0 and 10.0 ns after
+the ``hclk`` edge, and recovery and removal are checked at every flop that it
+clears. Its assertion may come at any time. In the other releases
+``hresetn`` is bounded as ``rst_n`` is. Setup uncertainty was 0.4 ns on ``clk``,
 0.8 ns on ``pix_clk`` and 0.6 ns on ``hclk``, and hold uncertainty 0.05 ns on
 all three. Cells and nets were
 derated by 5% early and late, and the SRAMs by 10%.
@@ -1444,8 +1453,9 @@ first.
        ``signoff/genoa_lre_spares.toml`` into
        ``build/signoff/genoa_lre_spares``
 
-``make signoff`` runs the sign-offs of the frozen design, release 1.0 and
-release 1.1 in that order, each after its own checks and hand-off. ``make
+These targets are outside ``make signoff`` and ``make test``, with every
+ECO and metal-only stage of releases 1.0 to 1.2 and 2.1. They run at commit
+``9eac336``, where ``make signoff`` builds and signs off every layout. ``make
 spares-fingerprint`` writes the recorded fingerprint of the base and is run
 only on the released layout.
 
@@ -1612,6 +1622,58 @@ the project's checks, and ``make signoff-func`` runs those, the proofs, the
 bench checks, the scan shift, the four-state check and the hand-off, then the
 sign-off of ``signoff/genoa_lre_func.toml``.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the six errata that *Genoa-LRE interface*
+lists as fixed in 2.2 mended (*Genoa-LRE specification*, section *Release
+2.2: mended compact part*). It takes release 2.1's place on the chip: the
+die, pins and pin order are release 2.1's, and no port changes. The cells
+are placed and routed anew, so the netlist, parasitics, timing models, spare
+list and supply feed points are its own, and the chip must take its views as
+one set. The figures below are from run 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2 (run 22)
+   * - ``clk``, ``pix_clk``, ``hclk``
+     - 12.5, 25.0 and 20.0 ns, as in release 2.1
+   * - die, pins, pin order
+     - release 2.1's (the sign-off's ``[frozen]`` item keeps them)
+   * - supplies
+     - ``VDD`` and ``VSS`` on met5 straps 20.4 um apart, as in release 2.0,
+       with the feed points in ``power_feeds.txt`` of the hand-off
+   * - power, workload at tt
+     - 117.5 mW (an estimate, with each SRAM at 6 mW)
+   * - static IR drop
+     - 0.358% on VDD and 0.366% on VSS of 1.80 V
+   * - mean ``clk`` arrival at the registers
+     - 3.390 ns at ss, 1.926 ns at tt, 1.310 ns at ff (sign-off)
+   * - ``clk`` latest sink and skew at ss
+     - 3.964 ns and 0.533 ns (project's clock report), 0.572 ns skew by the
+       sign-off
+   * - ``hresetn``
+     - an input on ``hclk``: the top must release it at the pin between 0
+       and 10.0 ns after the rising edge of ``hclk``, as the other AHB
+       inputs; recovery +7.077 ns at ss, removal +0.175 ns at ff
+   * - ``hready``
+     - must be the bus's ready, low while the block holds ``hreadyout``
+       low, as AHB-Lite requires; the slave takes a transfer whenever
+       ``hsel``, ``hready`` and ``htrans[1]`` are high
+   * - scan
+     - 8 chains of 758 to 759 flops, 4 lockup latches, shift at 20 MHz
+
+``make fix-handoff`` writes the views of *Hand-off files* into
+``build/genoa_lre_fix/layout/handoff``, each corner's timing model in a
+session of its own, with release 2.2's constraints in ``fix/constraints``.
+The views carry the input delay of ``hresetn``, so the top times its
+release against ``hclk`` like the other AHB inputs. ``make fix`` builds the
+layout from the committed files, and ``make signoff-fix`` runs the project's
+checks, the scan shift, the four-state check, the bench checks, the proofs
+and the hand-off, then the sign-off of ``signoff/genoa_lre_fix.toml``.
+
 Release 3.0
 -----------
 
@@ -1682,7 +1744,7 @@ fast-checks`` runs the project's checks, and ``make signoff-fast`` runs
 those, the scan shift, the four-state check, the bus proofs, the handover
 check and the hand-off, then the sign-off of ``signoff/genoa_lre_fast.toml``
 and the IR share check. ``make signoff`` signs off the frozen design and
-releases 1.0 to 3.0 in that order.
+releases 2.2 and 3.0.
 
 Open items
 ----------
@@ -1703,11 +1765,8 @@ Open items
   the workaround, and release 2.1 fixes both (*Genoa-LRE interface*, section
   *Errata*). For the core reset the workaround rests on the same argument as
   the power-up rule and is not proved.
-* When ``hresetn`` falls just before the ``hclk`` edge that raises a request,
-  the request can rise with the previous request's fields, so a cut write
-  can be made twice. Releases 1.2 to 3.0 share this logic, and the proofs
-  take ``hresetn``'s assertion as ideal (*Genoa-LRE verification*, section
-  *Release 2.1*).
+* Release 3.0 runs release 2.1's RTL and constraints, so it keeps the six
+  errata that release 2.2 fixes (*Genoa-LRE interface*, section *Errata*).
 * After a late ``hclk`` start with ``hresetn`` released by the first edge,
   ``IRQ_STATUS.core_reset`` of releases 2.1 and 3.0 depends on the power-up
   value of ``core_up``'s second stage.

@@ -165,7 +165,10 @@ next request is raised or not served at all, a cut write is made at most
 once, and the cut access's response is dropped. No access ever takes the
 response of another, at any ratio of ``clk`` to ``hclk``, with a ``clk``
 period that changes between cycles, and for every length and position of
-the ``hresetn`` pulse. Releases 1.0 and 1.1 differ here (see Errata).
+the ``hresetn`` pulse, with its assertion landing anywhere against
+``hclk``. The slave relies on ``hready`` being low through its own wait
+states, as AHB-Lite requires. Releases before 2.2 and release 3.0 differ
+here (see Errata).
 
 Address map
 ~~~~~~~~~~~
@@ -220,7 +223,8 @@ Bus registers
      - ``PIXEL_DROPS``
      - R
      - 0
-     - 15:0 pixels dropped, saturating; cleared by ``pix_rst_n``
+     - 15:0 pixels dropped, saturating; cleared by ``pix_rst_n`` alone
+       (see Resets)
    * - 0x10
      - ``BUS_STATUS``
      - R
@@ -326,6 +330,10 @@ set and cleared by software, and cleared by ``rst_n``. ``FRAME_COUNT`` and
 dropped at the transform port; ``LAST_FRAME`` follows every registered
 frame.
 
+``STATUS.map_locked`` is 1 while ``map_ready`` is 1, and from the core's
+acceptance of a frame's start until that frame's matching ends, so that
+every frame is matched against the map as it stood at its start.
+
 ``STATUS.detecting`` is 1 from an accepted frame's start at the core until
 its end or fault leaves the detector, an overrun frame included, and 0 while
 an ignored frame arrives. ``STATUS.ransac`` may read 1 for up to two core
@@ -339,16 +347,17 @@ Where requests meet
 
    * - case
      - outcome
-   * - map write while ``STATUS.map_locked`` (``map_ready`` is 1, or the
-       matcher is streaming the map)
+   * - map write while ``STATUS.map_locked`` (``map_ready`` is 1, or an
+       accepted frame is being detected or matched)
      - ERROR, the map is unchanged. Software clears ``map_ready`` and waits
        for ``map_locked`` to fall before it writes the map.
    * - map read at any time
      - served on the map's bus port, which the matcher never uses; returns
        the stored word
-   * - clearing ``map_ready`` while the matcher streams the map
-     - accepted; the frame being matched completes with the map as it was,
-       and writes stay locked until matching ends
+   * - clearing ``map_ready`` while an accepted frame is detected or
+       matched
+     - accepted; the frame completes with the map as it stood at its start,
+       and writes stay locked until its matching ends
    * - keypoint table read while a frame is being registered (``matching``
        or ``ransac``)
      - ERROR, no data
@@ -399,8 +408,8 @@ Resets
      - bus registers keep their values and ``IRQ_STATUS.core_reset`` is set;
        core accesses get ERROR while the core is in reset; the pixel side
        drops and counts pixels until the 4th rising ``pix_clk`` edge after
-       the 5th rising ``clk`` edge after ``rst_n`` rises, which takes the
-       first pixel. Each crossing may add one edge of its own clock. At the
+       the 5th rising ``clk`` edge after ``rst_n`` rises (the 6th in release
+       2.2), which takes the first pixel. Each crossing may add one edge of its own clock. At the
        rated clocks release 2.1 takes the first pixel at exactly that edge.
      - a core register access that starts in the first ``hclk`` cycle after
        ``BUS_STATUS.core_up`` reads 1 is served
@@ -417,12 +426,20 @@ Resets
        ``pix_rst_n`` rises, and a frame whose ``pix_sof`` comes earlier is
        skipped up to the next ``pix_sof``
    * - ``hresetn``
-     - bus registers return to reset values; a core access in progress ends
+     - bus registers other than ``PIXEL_DROPS`` return to reset values; a
+       core access in progress ends
        without a response, and its handshake with the core finishes with its
        response dropped
      - the core keeps its registers, map, frames and results
      - a transfer in the first ``hclk`` cycle after ``hresetn`` rises is
        served, with wait states if it reaches the core
+
+``PIXEL_DROPS`` keeps its count through ``hresetn``. After ``pix_rst_n``
+falls it reads the count from before the reset until it reads 0, and it
+counts from 0 again once the pixel side's count has passed the ``hclk``
+synchroniser. It never reads a value between the two. ``hresetn`` is
+released by the bus system within the window of the other AHB inputs
+(*Genoa-LRE integration*, *Port budgets*).
 
 In releases 1.2 and 2.0 the bus slave's request register and request fields
 and the synchronisers between the bus side and the core have no reset. They
@@ -452,7 +469,11 @@ proofs of the power-up rule show (``tests/errata/power_up.py``), and every
 release up to 2.0 a fourth, after a core reset with ``hclk`` stopped, that
 the proofs with ``rst_n`` free show (``tests/errata/core_reset.py``). Release
 2.1 fixes both in the RTL, by a functional ECO on release 2.0, and the bench
-checks that it adds fail on release 1.2.
+checks that it adds fail on release 1.2. Release 2.2 fixes the last six rows
+in the RTL and the constraints. Its bench checks and its model-checker proofs
+(``tests/errata/core_reset.py --hresetn-resolved``, ``tests/fix/pixel_reset.py``)
+fail on release 2.1, and release 3.0, which runs release 2.1's RTL, keeps
+these six.
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +529,63 @@ checks that it adds fail on release 1.2.
        low at every core reset, as at power-up (by the same argument as the
        power-up rule; the proofs do not cover it)
      - 2.1
+   * - map written during a frame's detection
+     - a frame is matched against the map as rewritten so far, part new and
+       part old, and its result goes out as valid
+     - software clears ``map_ready`` while an accepted frame is being
+       detected, sees ``map_locked`` at 0 and writes the map; releases 1.0
+       to 2.1 and 3.0
+     - after clearing ``map_ready``, wait until ``STATUS.detecting`` reads
+       0, and if it read 1, for that frame's ``IRQ_STATUS.result`` or
+       ``frame_skipped``, before waiting for ``map_locked`` to fall
+     - 2.2
+   * - ``PIXEL_DROPS`` after ``hresetn``
+     - reads 0 for three ``hclk`` cycles after ``hresetn`` rises, then its
+       count from before the reset again
+     - ``hresetn`` while the count is not 0; releases 1.0 to 2.1 and 3.0
+     - read ``PIXEL_DROPS`` no earlier than the fourth ``hclk`` cycle after
+       ``hresetn`` rises
+     - 2.2
+   * - drop count or FIFO pointer read while a reset clears it
+     - a ``PIXEL_DROPS`` read within two ``hclk`` cycles after ``pix_rst_n``
+       falls can return a count that was never reached (5 read as 7); after
+       a reset of one side alone the core can pass a FIFO word that was not
+       written since the reset
+     - ``pix_rst_n`` or ``rst_n`` asserted while the other side runs;
+       releases 1.0 to 2.1 and 3.0
+     - read ``PIXEL_DROPS`` twice and take it only when both reads agree,
+       and take no result from the frame that arrives while either side
+       restarts
+     - 2.2
+   * - a cut write made twice
+     - a request for a core access rises with the previous request's
+       address, data or direction, so that an access is made twice or one
+       access takes the place of another
+     - ``hresetn`` is asserted inside the setup window of the ``hclk`` edge
+       that raises a request; releases 1.2 to 2.1 and 3.0
+     - assert ``hresetn`` on the falling edge of ``hclk``, or only while no
+       core access is in progress
+     - 2.2
+   * - release of ``hresetn`` not timed
+     - the block's constraints bound ``hresetn`` by 12.5 ns (10.0 ns in
+       release 3.0) from the pin, with no recovery or removal check against
+       ``hclk``; a release that some flops take an edge later than others
+       can leave ``hreadyout`` low with the slave idle (the bus hangs until
+       the next ``hresetn``), give a zero-wait OKAY for an access that is
+       then made, or set an ``IRQ_STATUS`` bit with no event
+     - every release before 2.2, and release 3.0
+     - release ``hresetn`` at the pin about the falling edge of ``hclk``;
+       the paths from the pin to the flops that it clears took at most
+       3.8 ns at the slow corner in release 2.1 (run 22)
+     - 2.2
+   * - ``read_reaches_counter`` fails in simulation
+     - the verify lanes' assertion fires at the first edges of RANSAC's
+       clock after a core reset that cut RANSAC, and a simulation with
+       assertions on stops; the results are right
+     - ``rst_n`` asserted while RANSAC's verify windows are under way, then
+       another frame registered; every release before 2.2, and release 3.0
+     - simulate with assertions off after such a reset
+     - 2.2
 
 Scan
 ----

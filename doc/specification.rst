@@ -1253,6 +1253,126 @@ which follows the request in its chain.
    * - scan chains
      - 8 of 753 to 756 flops, 4 lockup latches
 
+Release 2.2: mended compact part
+--------------------------------
+
+Release 2.2 is release 2.1 with six faults mended, five in the RTL and one
+in the constraints (*Genoa-LRE interface*, *Errata*). It is built anew from
+synthesis at 12.5 ns in release 2.1's outline, with its macros, pins and pin
+order, by release 3.0's layout rules with settings of its own, so that the
+chip takes it in release 2.1's place. The RTL is release 2.1's copy with the
+patches in ``fix/patches``, which make applies to a copy of its own, and
+the constraints are release 2.1's with the change below, in
+``fix/constraints``.
+
+Function
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mend
+     - modules
+     - release 2.1
+     - release 2.2
+   * - map lock
+     - core registers, frame control
+     - ``map_locked`` is ``map_ready`` or matching
+     - ``map_locked`` is ``map_ready``, detection or matching, and
+       detection starts in the cycle after the detector accepts the frame
+   * - ``PIXEL_DROPS`` and ``hresetn``
+     - bus registers
+     - ``hresetn`` clears the count's synchroniser and the register
+     - neither has a reset; the register is cleared on ``hclk`` while a
+       pixel reset is seen
+   * - drop count and ``pix_rst_n``
+     - bus registers
+     - the register takes the synchroniser's output
+     - the count passes two more ``hclk`` stages, and the register loads
+       only while ``pixel_running`` is 1
+   * - FIFO pointers
+     - pixel FIFO
+     - each side's reset clears both pointers and the far side's
+       synchroniser of its own pointer
+     - the pointers and their synchronisers are cleared only while both
+       sides are in reset, and the core drains the FIFO while the link
+       restarts
+   * - request under ``hresetn``
+     - bus slave
+     - the pending access, the request fields and the response load on
+       terms of the transfer state
+     - they load on an accepted transfer, on the request being low and on
+       the synchronised acknowledge
+   * - verify lane check
+     - verify lane (simulation only)
+     - ``read_reaches_counter`` compares with ``$past(issue, 5)`` on the
+       lane's gated clock
+     - it compares with a five-deep history of ``issue`` cleared by
+       ``rst_n``; synthesis leaves both out
+
+``pix_rst_n`` reaches the bus side through two reset synchronisers in series
+(``u_pixel_reset_first`` and ``u_pixel_reset_second``, each asserted at once
+and released on its second ``hclk`` edge, with the test-mode bypass) and a
+two-flop synchroniser (``u_pixel_running_sync``). ``pixel_running`` falls by
+the third ``hclk`` edge after ``pix_rst_n`` falls. A Gray count mixed by the
+clear is caught at the first edge after it at the earliest (one edge either
+side where the two paths from the pin differ), and reaches the register at
+the fourth to sixth edge, by when ``pixel_running`` is 0. After ``pix_rst_n``
+rises the register follows the count again from the seventh or eighth edge,
+when the cleared count has passed every stage.
+
+The pixel FIFO's write pointer is cleared only while the core's synchronised
+reset and the pixel side's are both low, and so is the read pointer, with
+both pointer synchronisers. A reset of one side alone leaves both pointers
+where they are, so that each pointer moves one step at a time as the far
+side sees it. While either side restarts the link the core passes the words
+in the FIFO without taking them. It acknowledges the pixel side's request
+only once the FIFO is empty, and drops its own request only once it has
+seen the pixel side's acknowledge for two cycles with the FIFO empty,
+because the last write before that acknowledge can be seen one cycle after
+it. After ``rst_n`` the core's request therefore falls one ``clk`` edge
+later than in release 2.1, and the pixel side takes its first pixel one
+``clk`` edge later.
+
+In the bus slave no flop that ``hresetn`` leaves alone loads on the transfer
+state. The pending access loads on every accepted transfer to the core
+window. In every state other than idle the slave holds ``hreadyout`` low,
+so the bus's ``hready`` keeps the next transfer out until the request has
+taken the pending access. The request fields follow the pending access while
+the request is low and hold while it is high, and the response loads
+whenever the synchronised acknowledge is high, when the core holds it. The
+request register itself still loads on the state, since it must outlive
+``hresetn`` while the state must not. A single flop cannot be half loaded,
+and at an ``hresetn`` that lands on the raising edge it either stays low or
+rises with its own fields.
+
+Constraints
+~~~~~~~~~~~
+
+``fix/constraints`` is the released set with one change in
+``genoa_lre_common.sdc``. ``hresetn`` is an input on ``hclk`` with the AHB
+inputs' 10.0 ns maximum and 0 minimum, so that recovery and removal are
+checked at every flop that it clears. ``rst_n`` and ``pix_rst_n`` keep the
+12.5 ns bound from the pin without a hold check.
+``signoff/genoa_lre_fix.common.toml`` is the released common settings on
+this set, with the crossings of the pointer clear and a reason for every
+crossing that says what its reset does, and ``signoff/genoa_lre_fix.toml``
+adds the port budget of ``hresetn``.
+
+Layout
+~~~~~~
+
+The stages are release 3.0's (``fast/fast.mk``) with release 2.2's copy,
+constraints and settings (``flow/genoa_lre_fix/setup.tcl``): release 2.0's
+settings, the last repair on the routed database with a hold margin of
+0.09 ns, and two settings of its own. The repair's hold pass sized the
+driver of a keypoint-table SRAM data pin down from ``buf_6`` to ``buf_2``,
+0.52 ns of slew on its 234 um net, so slew is repaired again after it
+(``slew_after_hold``). Leaf clusters may span 200 um (``cluster_diameter``).
+At release 2.0's 100 um the tree builder put two buffer levels below a
+RANSAC gate copy of 25 sinks spread over 550 um, and the latest sink came to
+4.005 ns on the extracted routes, over the 4.0 ns limit.
+
 Release 3.0: 100 MHz speed grade
 --------------------------------
 
@@ -1261,7 +1381,7 @@ release 2.1's outline with its macros, pins and pin order, so that the chip
 takes it in the same place. It is built anew from synthesis on the updated
 kit, like release 2.0. The pixel clock (40 MHz), the bus clock (50 MHz) and
 every other target stay as for release 2.1, and releases 1.0 to 2.1 rebuild
-unchanged. ``make signoff`` builds and signs off seven layouts.
+unchanged.
 
 Period budget
 ~~~~~~~~~~~~~

@@ -1352,6 +1352,111 @@ Weaknesses of release 2.1's checks:
   power-up value of ``core_up``'s second stage; the bench checks the event
   bits only.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 keeps the locked bench (``tb/`` and the release 1.2 and 2.1
+bench patches) and adds ``fix/patches/tb.patch``. Its three checks run at
+the ports at the rated clocks, at the end of runs that the bench already
+has, since the sign-off allows no more runs. Every failure inside one of
+them is labelled with its name. The proofs take each reset landing at any
+time, with every flop where it lands taking the old or the new value on its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - on release 2.1's copy; on release 2.2
+   * - map reload during detection (end of ``bus``)
+     - short frame 0 starts under map A with ``CONTROL`` = 3; 7 lines before
+       its end ``CONTROL`` = 1 and ``STATUS`` must read ``map_locked``; the
+       1,024 writes of map B must get ERROR until the frame's matching can
+       have ended, and none after the first served one; the result, table
+       and ``LAST_*`` registers must equal the model's for map A, refused
+       words must read back as map A, and map B then loads and registers
+       the next frame
+     - fails: ``map_locked`` reads 0, 538 writes are served before matching
+       ends and the frame registers the identity with 0 inliers against the
+       model's 44; passes with 722 writes refused (run 22)
+   * - ``PIXEL_DROPS`` across ``hresetn`` (end of ``reset_bus``)
+     - 50 pixels while ``rst_n`` is low, then ``hresetn`` low over two
+       ``hclk`` edges; 60 reads from the first cycle after it must return
+       the count before it, and the count must go on from there after 10
+       more drops, clear to 0 on ``pix_rst_n`` and count from 0
+     - fails: reads 0 in the first two cycles; passes (run 22)
+   * - core reset in the verify windows (end of ``draws``)
+     - ``draws`` frame 2 (256 keypoints) with ``rst_n`` low for 3 core cycles
+       1,660 cycles after its matching time from its last pixel, then the
+       map reloaded and the frame sent again, which must register as the
+       model gives it with the design's assertions on
+     - fails: ``read_reaches_counter`` fires in lane 0 and the run stops;
+       passes (run 22)
+   * - ``make fix-bench`` (in CI)
+     - runs the bench with ``fix/patches/tb.patch`` on release 2.1's copy,
+       which must fail in ``bus``, ``draws`` and ``reset_bus`` alone, in the
+       new checks alone and in each of them, then on release 2.2's copy,
+       which must pass and print each check's note
+     - passes (run 22)
+   * - bus proofs with ``hresetn`` per flop (``make fix-bus-proof``, in CI)
+     - release 2.1's 10 checks of ``tests/errata/core_reset.py``, with
+       ``--hresetn-resolved`` and without it, on a bus whose ``hready``
+       follows the slave's ``hreadyout`` through its wait states, and the
+       ``loads`` check: at most one ``hclk`` flop that ``hresetn`` leaves
+       alone loads from flops that it clears
+     - ``stale`` fails on release 2.1 (a write made twice) and on the
+       variant ``fields-always``; ``loads`` fails on release 2.1 (96 of 106
+       bits) and on the variants that put back the old pending or response
+       load; all 10 checks and ``loads`` hold on release 2.2 (run 22)
+   * - pixel-side proofs (``make fix-pixel-proof``)
+     - ``tests/fix/pixel_reset.py``: ``drops`` (every ``PIXEL_DROPS`` value a
+       read can return is a count that the pixel side held) and ``fifo``
+       (the core takes only words written since their entry was last
+       passed), with ``pix_rst_n``, ``rst_n`` and ``hresetn`` free
+     - both fail on release 2.1 (a mixed sample loaded at step 25, a word
+       passed unwritten at step 64), also with ``hresetn`` or ``pix_rst_n``
+       released once; both hold on release 2.2, and the variants that clear
+       the register asynchronously, drop a delay stage, drop a reset
+       synchroniser or never see the FIFO full each fail (run 22)
+   * - release of ``hresetn`` (the sign-off's timing reports)
+     - recovery and removal from ``hresetn`` against ``hclk`` at every flop
+       that it clears
+     - release 2.1's reports have 80 recovery paths from ``hresetn`` bounded
+       by 12.5 ns from the pin and no removal path; release 2.2's have
+       recovery against ``hclk`` (+7.077 ns at ss) and removal (+0.175 ns at
+       ff) (run 22)
+
+Release 2.2's layout has release 3.0's checks, run by ``make fix-checks``
+with release 2.2's settings: floorplan and scan, spares, banned cells at
+every stage, macros and pins against release 2.0's layout (which are release
+2.1's), and the clock against 4.0 ns and 0.7 ns.
+
+Weaknesses of release 2.2's checks:
+
+* The bench's frames are not the cases that showed the faults. The map
+  check uses short frame 0 (48 lines, 46 keypoints) and the ``bad`` case's
+  map as map B, and the reset check ``draws`` frame 2 (64 lines, 256
+  keypoints) with a 3-cycle reset only. The map check bounds the end of
+  matching from below, so a write served in the last few cycles of matching
+  would pass, and it reads back every 17th word only.
+* 50 pixels give a count of 50 on both releases, not 49 as in the case, and
+  no monitor follows ``PIXEL_DROPS`` while pixels are being dropped.
+* The assertion check rests on the simulator enabling assertions by default,
+  and on the history being left out only under ``SYNTHESIS``.
+* The bus proofs model ``hready`` as AHB-Lite requires; with ``hready``
+  left free the resolved ``stale`` check fails on release 2.2, so a system
+  that ties ``hready`` high is outside them. The variants that put back the
+  old pending or response load pass every behavioural check, and only the
+  ``loads`` check catches them. The response's second load is argued, not
+  proved, where the master samples ``hrdata``.
+* The request register still loads on the transfer state, which ``hresetn``
+  clears. The proofs resolve it to a clean 0 or 1.
+* ``make fix-pixel-proof`` takes about 23 minutes, most of it in the FIFO
+  proofs, so it runs in ``make signoff-fix`` and not in CI.
+* The proofs resolve a landing reset to old or new values. They do not
+  model metastability that lasts past an edge, nor clock periods.
+
 Release 3.0
 ~~~~~~~~~~~
 
@@ -1463,17 +1568,19 @@ machine, before release 3.0's targets joined it.
        surviving mutants
    * - 1.0 and 1.1
      - the updated kit's test, the tests of the ECO and spare checks on bad
-       inputs
+       inputs (the checks that release 2.2's and 3.0's layouts use)
    * - 1.2
      - the released sources' digest, the lock, design and bench checks of
-       the patched copy, the errata and power-up proofs, the tests of its
-       own checks on bad inputs
+       the patched copy, the errata and power-up proofs
    * - 2.0
      - synthesis and placement, its floorplan check, the early sign-off on
        its placement, the tests of its own checks on bad inputs
    * - 2.1
-     - its proofs, its bench checks on its own and on release 1.2's copy,
-       the tests of its change check on bad inputs
+     - its proofs, its bench checks on its own and on release 1.2's copy
+   * - 2.2
+     - synthesis and placement, its floorplan check, the early sign-off on
+       its placement, its bench checks on its own and on release 2.1's copy,
+       the bus proofs with ``hresetn`` per flop
    * - 3.0
      - synthesis and placement at 10.0 ns, its floorplan check, the early
        sign-off on its placement, the tests of its floorplan and IR share
