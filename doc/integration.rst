@@ -1767,6 +1767,13 @@ Open items
   the power-up rule and is not proved.
 * Release 3.0 runs release 2.1's RTL and constraints, so it keeps the six
   errata that release 2.2 fixes (*Genoa-LRE interface*, section *Errata*).
+* Pixels that the pixel side accepts between a core reset and its seeing
+  that reset are discarded by the core without being counted in
+  ``PIXEL_DROPS`` (in release 2.2 they are drained from the FIFO), so the
+  count after a core reset can be a few pixels short.
+* Release 2.2's bus slave relies on ``hready`` being the bus's ready, low
+  while the block holds ``hreadyout`` low. A system that ties ``hready``
+  high is outside its proofs.
 * After a late ``hclk`` start with ``hresetn`` released by the first edge,
   ``IRQ_STATUS.core_reset`` of releases 2.1 and 3.0 depends on the power-up
   value of ``core_up``'s second stage.

@@ -332,7 +332,9 @@ frame.
 
 ``STATUS.map_locked`` is 1 while ``map_ready`` is 1, and from the core's
 acceptance of a frame's start until that frame's matching ends, so that
-every frame is matched against the map as it stood at its start.
+every frame is matched against the map as it stood at its start. A frame
+that never ends keeps the map locked until the next ``pix_sof``,
+``pix_rst_n`` or ``rst_n``.
 
 ``STATUS.detecting`` is 1 from an accepted frame's start at the core until
 its end or fault leaves the detector, an overrun frame included, and 0 while
@@ -434,10 +436,13 @@ Resets
      - a transfer in the first ``hclk`` cycle after ``hresetn`` rises is
        served, with wait states if it reaches the core
 
-``PIXEL_DROPS`` keeps its count through ``hresetn``. After ``pix_rst_n``
-falls it reads the count from before the reset until it reads 0, and it
-counts from 0 again once the pixel side's count has passed the ``hclk``
-synchroniser. It never reads a value between the two. ``hresetn`` is
+``PIXEL_DROPS`` keeps its count through ``hresetn`` and follows the pixel
+side's count about five ``hclk`` cycles late. After ``pix_rst_n`` falls it
+reads the count from before the reset until it reads 0, by the 4th rising
+``hclk`` edge, and it follows the count from 0 again from about the 8th
+``hclk`` edge after ``pix_rst_n`` rises. It never reads a value between the
+two. At power-up it reads 0 from the 3rd ``hclk`` edge while ``pix_rst_n``
+is low. ``hresetn`` is
 released by the bus system within the window of the other AHB inputs
 (*Genoa-LRE integration*, *Port budgets*).
 

@@ -1410,10 +1410,14 @@ own.
        bits) and on the variants that put back the old pending or response
        load; all 10 checks and ``loads`` hold on release 2.2 (run 22)
    * - pixel-side proofs (``make fix-pixel-proof``)
-     - ``tests/fix/pixel_reset.py``: ``drops`` (every ``PIXEL_DROPS`` value a
-       read can return is a count that the pixel side held) and ``fifo``
-       (the core takes only words written since their entry was last
-       passed), with ``pix_rst_n``, ``rst_n`` and ``hresetn`` free
+     - ``tests/fix/pixel_reset.py`` with ``pix_rst_n``, ``rst_n`` and
+       ``hresetn`` free: ``drops`` (``PIXEL_DROPS`` never loads a sample
+       caught mixed, changes only on ``hclk`` edges and reads 0 only near a
+       count of 0 or while the pixel reset is seen) and ``fifo`` (the write
+       pointer is never more than 16 ahead of the read pointer, the core
+       passes a word only when the write pointer is 1 to 16 ahead, and it
+       takes no word left in the FIFO at its own reset; on release 2.1, the
+       core takes only words written since their entry was last passed)
      - both fail on release 2.1 (a mixed sample loaded at step 25, a word
        passed unwritten at step 64), also with ``hresetn`` or ``pix_rst_n``
        released once; both hold on release 2.2, and the variants that clear
@@ -1454,6 +1458,16 @@ Weaknesses of release 2.2's checks:
   clears. The proofs resolve it to a clean 0 or 1.
 * ``make fix-pixel-proof`` takes about 23 minutes, most of it in the FIFO
   proofs, so it runs in ``make signoff-fix`` and not in CI.
+* That every value other than 0 that ``PIXEL_DROPS`` reads is a count the
+  pixel side held rests on the Gray code and is argued. The proof of it
+  (``--check drops-values``) did not finish in 3,600 s on release 2.2, so it
+  is undecided and ``make`` does not run it.
+* On release 2.2 the FIFO proof does not show that a word written before
+  ``pix_rst_n`` is never taken after the core has seen the link go down, nor
+  that no pixel written after a restart is drained.
+* The pixel proofs take the two paths from the ``pix_rst_n`` pin to differ
+  by at most one ``hclk`` edge, and a change older than one edge of its own
+  clock as settled.
 * The proofs resolve a landing reset to old or new values. They do not
   model metastability that lasts past an edge, nor clock periods.
 
@@ -1551,8 +1565,9 @@ Continuous integration
 ----------------------
 
 ``make test`` (run by ``.ci/run``) holds every release to the checks that fit
-in CI. It took 25 minutes on a clean clone, with a release run sharing the
-machine, before release 3.0's targets joined it.
+in CI. It took 31 minutes on a clean clone at commit ``57c9ed0``, with a
+release run and a sign-off sharing the machine (run 22). The tests of the
+metal-only and ECO stages' own checks left it with those stages.
 
 .. list-table::
    :header-rows: 1
