@@ -1771,6 +1771,9 @@ Open items
   that reset are discarded by the core without being counted in
   ``PIXEL_DROPS`` (in release 2.2 they are drained from the FIFO), so the
   count after a core reset can be a few pixels short.
+* The FIFO proof of release 2.2 (``make fix-pixel-proof``) passed in
+  1,176 s once and was undecided at 3,600 s once, on the same model, so
+  ``make signoff-fix`` can stop before the sign-off (run 22).
 * Release 2.2's bus slave relies on ``hready`` being the bus's ready, low
   while the block holds ``hreadyout`` low. A system that ties ``hready``
   high is outside its proofs.

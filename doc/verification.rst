@@ -1457,7 +1457,10 @@ Weaknesses of release 2.2's checks:
 * The request register still loads on the transfer state, which ``hresetn``
   clears. The proofs resolve it to a clean 0 or 1.
 * ``make fix-pixel-proof`` takes about 23 minutes, most of it in the FIFO
-  proofs, so it runs in ``make signoff-fix`` and not in CI.
+  proofs, so it runs in ``make signoff-fix`` and not in CI. The FIFO proof
+  of release 2.2 has no fixed run time: on the same model it passed in
+  1,176 s in the workspace and was undecided at its 3,600 s limit in run
+  22's clean-checkout run, which therefore stopped before the sign-off.
 * That every value other than 0 that ``PIXEL_DROPS`` reads is a count the
   pixel side held rests on the Gray code and is argued. The proof of it
   (``--check drops-values``) did not finish in 3,600 s on release 2.2, so it

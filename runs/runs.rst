@@ -223,3 +223,14 @@ linked in the first column.
      - release 3.0 2 before the tree
      - 0
      - release 3.0 43,351 (sign-off's count)
+   * - :doc:`22_release_2_2`
+     - 16 lanes, updated kit, release 2.2 copy at 12.5 ns
+     - trials to the final layout and the clock report; record sign-off
+       (SIGNOFF PASS) and clean-checkout ``make signoff-fix`` with
+       ``--release``
+     - +0.437 (sign-off)
+     - 0 (sign-off)
+     - +0.084 (sign-off)
+     - 3 on met1 before the tree
+     - 0
+     - 38,834 (sign-off's count)
