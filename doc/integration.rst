@@ -1767,10 +1767,6 @@ Open items
   the power-up rule and is not proved.
 * Release 3.0 runs release 2.1's RTL and constraints, so it keeps the six
   errata that release 2.2 fixes (*Genoa-LRE interface*, section *Errata*).
-* Pixels that the pixel side accepts between a core reset and its seeing
-  that reset are discarded by the core without being counted in
-  ``PIXEL_DROPS`` (in release 2.2 they are drained from the FIFO), so the
-  count after a core reset can be a few pixels short.
 * The FIFO proof of release 2.2 (``make fix-pixel-proof``) passed in
   1,176 s once and was undecided at 3,600 s once, on the same model, so
   ``make signoff-fix`` can stop before the sign-off (run 22).

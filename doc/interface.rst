@@ -122,7 +122,9 @@ does the start after ``pix_rst_n`` given under Resets. Apart from that, the
 
 Pixels that reach the port while the core is in reset, and after it until the
 pixel side takes pixels again (see Resets), are dropped and counted in
-``PIXEL_DROPS``. Pixels presented while ``pix_rst_n`` is low, or before the
+``PIXEL_DROPS``, except that a pixel taken on one of the first three rising
+``pix_clk`` edges after ``rst_n`` falls may be discarded without being
+counted. Pixels presented while ``pix_rst_n`` is low, or before the
 8th rising ``pix_clk`` edge after it rises, are ignored and not counted.
 
 Transform port
