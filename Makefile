@@ -258,7 +258,7 @@ include eco/metal/metal.mk
 include flow/genoa_lre_compact/compact.mk
 include eco/func/func.mk
 include fast/fast.mk
-include fix/fix.mk
+include fix/fix.mk fix23/fix23.mk
 
 spares-checks: $(SPARE_GDS) $(KIT)/kit.txt
 	python3 scripts/spare_check.py count --def $(SPARE_DEF) --mix eco/spares/mix.txt --banned $(KIT)/banned.txt

@@ -1,5 +1,23 @@
-# modes, macros, scan, allowances and crossings of release 2.2: the released
-# common settings with both modes on release 2.2's constraints
+# corners, modes, macros, scan, allowances, the hresetn budget and crossings of
+# releases 2.2 and 2.3: the released common settings with both modes on
+# release 2.2's constraints. Each release lists the clear of its FIFO
+# pointers in a file of its own
+
+[[corner]]
+name = "ss_100C_1v60"
+lib = "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "build/kit/rcx/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = "build/kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "build/kit/rcx/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = "build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "build/kit/rcx/rules.openrcx.sky130A.min.calibre"
+
 
 [[mode]]
 name = "func"
@@ -66,18 +84,6 @@ from = ["hresetn"]
 reason = "the AHB system asserts hresetn asynchronously and releases it within the AHB inputs' window after an hclk edge, where recovery and removal are timed; it resets only hclk registers"
 
 [[crossing]]
-scheme = "other"
-from = ["u_core_reset.stage2"]
-to = ["u_pixel_fifo.u_read_pointer_sync.stage1", "u_pixel_fifo.u_read_pointer_sync.stage2", "u_pixel_fifo.write_binary", "u_pixel_fifo.write_gray"]
-reason = "the FIFO pointers and their synchronisers are cleared only while both sides' synchronised resets are low, so the side whose reset is released first sees the clear as already done; while either side is down no pointer moves, so every cleared flop holds 0 at its input when the clear is released"
-
-[[crossing]]
-scheme = "other"
-from = ["u_pixel_reset.stage2"]
-to = ["u_pixel_fifo.read_binary", "u_pixel_fifo.read_gray", "u_pixel_fifo.u_write_pointer_sync.stage1", "u_pixel_fifo.u_write_pointer_sync.stage2"]
-reason = "the same clear of the FIFO pointers seen from the core side: it needs the pixel side's reset and the core's together, and no pointer moves while either side is down"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_pixel_fifo.write_gray", "u_pixel_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers, which a reset of one side alone leaves unchanged and both together clear while nothing samples them"
@@ -119,3 +125,12 @@ scheme = "qualified"
 from = ["u_core_registers.access_read_data", "u_core_registers.access_error"]
 to = ["u_ahb_slave.core_read_data", "u_ahb_slave.core_error"]
 reason = "held stable by the core while its acknowledge is high, and taken by the bus side on the synchronised acknowledge; neither side resets them"
+
+# the bus system releases hresetn after an hclk edge, within the window of the
+# other AHB inputs, so its release is timed as theirs is
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "shift"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0

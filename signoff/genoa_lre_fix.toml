@@ -1,4 +1,5 @@
-include = ["signoff/genoa_lre_compact.limits.toml", "signoff/genoa_lre_fix.common.toml"]
+include = ["signoff/genoa_lre_compact.limits.toml", "signoff/genoa_lre_fix.common.toml",
+           "signoff/genoa_lre_fix.pointers.toml"]
 design = "$copy/design.json"
 patience = 4
 
@@ -16,31 +17,7 @@ synth = "$build/synth/genoa_lre.v"
 def = "$build/layout/final.def"
 gds = "$build/layout/final.gds"
 
-[[corner]]
-name = "ss_100C_1v60"
-lib = "build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
-rcx = "build/kit/rcx/rules.openrcx.sky130A.max.calibre"
-
-[[corner]]
-name = "tt_025C_1v80"
-lib = "build/kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
-rcx = "build/kit/rcx/rules.openrcx.sky130A.nom.calibre"
-
-[[corner]]
-name = "ff_n40C_1v95"
-lib = "build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
-rcx = "build/kit/rcx/rules.openrcx.sky130A.min.calibre"
-
 [frozen]
 start = "build/genoa_lre_compact/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.2 is placed and routed anew from synthesis, so its cells and wires are its own; the chip takes it in release 2.1's place, so the ports, pin shapes and places, the order of the pins along each edge and the outline stay release 2.1's, which are release 2.0's and are taken from release 2.0's layout"
-
-# the bus system releases hresetn after an hclk edge, within the window of the
-# other AHB inputs, so its release is timed as theirs is
-[[timing.port]]
-name = ["hresetn"]
-modes = ["func", "shift"]
-input_ns = [0.0, 10.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10.0

@@ -1,0 +1,1 @@
+../genoa_lre_fast/global_route.tcl

@@ -1,0 +1,1 @@
+../genoa_lre/pdn.tcl

@@ -1,0 +1,1 @@
+../genoa_lre_compact/scan_stitch.tcl

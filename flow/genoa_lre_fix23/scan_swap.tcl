@@ -1,0 +1,1 @@
+../genoa_lre/scan_swap.tcl

@@ -1,0 +1,1 @@
+../genoa_lre_compact/spare_leaves.tcl
