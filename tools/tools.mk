@@ -33,6 +33,18 @@ STAGE_LOG_CHECK = tools/check_stage_log.sh
 #   $(SIM_CMD) -f FILES.f --top TB --seed N
 SIM_CMD = poppy sim
 
+# a file list: the defines, the files that a command prints, and the kit's
+# cell models as libraries
+#   $(call SIM_FILES,DEFINES,COMMAND) > FILES.f
+SIM_FILES = { $(foreach define,$(1),echo +define+$(define);) $(2); \
+  echo -v $(KIT_CELLS)/verilog/primitives.v; echo -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v; }
+
+# a run in two states on one thread, every register of MODULE's instances
+# starting from a value drawn from SEED
+#   $(call SIM_RANDOM_RUN,FILES.f,TOPS,SEED,MODULE) +PLUSARGS
+SIM_RANDOM_RUN = $(SIM_CMD) --threads 1 --build-threads 1 --two-state=random:$(3) --two-state-module $(4) \
+  -f $(1) $(foreach top,$(2),--top $(top)) --seed $(3)
+
 # four-state reset check on the RTL; the file list carries the simulator's own options
 XPROP_FILES = $(BUILD)/xprop/files.f
 
