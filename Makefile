@@ -181,11 +181,13 @@ function:
 # command's --record and --release
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-frozen signoff-fix signoff-fast
+signoff: signoff-frozen signoff-fix23 signoff-fast
 
 # the ECO and metal-only stages of releases 1.0 to 1.2 and 2.1, and the
 # sign-off of releases 1.0 to 2.1, which rests on them, are outside signoff and
-# test: releases 2.2 and 3.0 are laid out anew and take no database of theirs
+# test: releases 2.2, 2.3 and 3.0 are laid out anew and take no database of
+# theirs. Release 2.2's layout and sign-off (make signoff-fix) are outside
+# them too, since release 2.3 takes its place
 
 signoff-frozen: gds clock-report check-floorplan scan-shift xprop handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
@@ -306,7 +308,7 @@ test: model cases function place equiv early check-floorplan check-floorplan-bad
   metal-sources metal-function errata-proof \
   compact-place compact-check-floorplan compact-early compact-check-test \
   func-proof func-bench \
-  fix-place fix-check-floorplan fix-early fix-bench fix-bus-proof \
+  fix23-place fix23-check-floorplan fix23-early fix23-bench-2-2 fix23-bench fix23-bus-proof \
   fast-place fast-check-floorplan fast-early fast-check-test fast-handover fast-same-sources
 
 clean:
