@@ -69,6 +69,20 @@ genoa_lre_fix,setup_slack_ns,0.437261
 genoa_lre_fix,synth_cells,23043
 genoa_lre_fix,timed_endpoints,34406
 genoa_lre_fix,wire_length_um,2.06181e+06
+genoa_lre_fix23,bench_post_match_cycles,8762
+genoa_lre_fix23,cell_area_um2,459728
+genoa_lre_fix23,core_area_um2,4.49444e+06
+genoa_lre_fix23,die_area_um2,4.5906e+06
+genoa_lre_fix23,excepted_endpoints,3207
+genoa_lre_fix23,exceptions,21
+genoa_lre_fix23,hold_slack_ns,0.119742
+genoa_lre_fix23,max_delays_ns,12.5
+genoa_lre_fix23,period_ns,12.5
+genoa_lre_fix23,power_mw,116.351
+genoa_lre_fix23,setup_slack_ns,0.393077
+genoa_lre_fix23,synth_cells,23074
+genoa_lre_fix23,timed_endpoints,34346
+genoa_lre_fix23,wire_length_um,2.05357e+06
 genoa_lre_func,bench_post_match_cycles,8762
 genoa_lre_func,cell_area_um2,475780
 genoa_lre_func,core_area_um2,4.49444e+06
