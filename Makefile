@@ -175,10 +175,10 @@ function:
 
 # every check of the sign-off command on each layout of the chain (frozen,
 # release 1.0 ECO, release 1.1 spares, release 1.2 metal fix, release 2.0
-# compact derivative, release 2.1 functional ECO on release 2.0, release 3.0
-# at 100 MHz), each after
-# the project's own scripts and on its own kit. SIGNOFF_FLAGS takes the
-# command's --record and --release
+# compact derivative, release 2.1 functional ECO on release 2.0, releases 2.2
+# and 2.3 laid out anew, release 3.0 at 100 MHz), each after the project's
+# own scripts and on its own kit. SIGNOFF_FLAGS takes the command's --record
+# and --release
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-frozen signoff-fix23 signoff-fast

@@ -410,15 +410,17 @@ Resets
        map must be loaded again; any frame in detection or registration is
        abandoned with no result; ``xf_valid`` is low
      - bus registers keep their values and ``IRQ_STATUS.core_reset`` is set;
-       core accesses get ERROR while the core is in reset; the pixel side
+       core accesses get ERROR while the core is in reset; the words in the
+       pixel FIFO are discarded; the pixel side
        drops and counts pixels until the 4th rising ``pix_clk`` edge after
-       the 5th rising ``clk`` edge after ``rst_n`` rises (the 6th in release
-       2.2), which takes the first pixel. Each crossing may add one edge of its own clock. At the
+       the 5th rising ``clk`` edge after ``rst_n`` rises (the 6th in releases
+       2.2 and 2.3), which takes the first pixel. Each crossing may add one edge of its own clock. At the
        rated clocks release 2.1 takes the first pixel at exactly that edge.
      - a core register access that starts in the first ``hclk`` cycle after
        ``BUS_STATUS.core_up`` reads 1 is served
    * - ``pix_rst_n``
-     - the pixel FIFO's write side and ``PIXEL_DROPS`` clear
+     - the pixel side's link to the core and ``PIXEL_DROPS`` clear, and the
+       words in the pixel FIFO are discarded
      - the arriving frame is counted bad in ``SKIP_COUNT`` by the 20th
        rising ``clk`` edge after ``pix_rst_n`` falls and sets
        ``IRQ_STATUS.frame_skipped``; registration of an
@@ -437,6 +439,14 @@ Resets
      - the core keeps its registers, map, frames and results
      - a transfer in the first ``hclk`` cycle after ``hresetn`` rises is
        served, with wait states if it reaches the core
+
+From release 2.2 on, a reset of one side alone leaves the FIFO's pointers
+where they are, and the core passes the words between them without taking
+them before the link comes up again. The FIFO is therefore empty when the
+pixel side takes its first pixel, in any order of the two resets, whether or
+not they are low together. In release 2.2 that holds only where ``rst_n``
+and ``pix_rst_n`` have been low together since power-up (see Errata). In
+release 2.1 each side's reset clears the pointers.
 
 ``PIXEL_DROPS`` keeps its count through ``hresetn`` and follows the pixel
 side's count about five ``hclk`` cycles late. After ``pix_rst_n`` falls it
@@ -476,11 +486,13 @@ proofs of the power-up rule show (``tests/errata/power_up.py``), and every
 release up to 2.0 a fourth, after a core reset with ``hclk`` stopped, that
 the proofs with ``rst_n`` free show (``tests/errata/core_reset.py``). Release
 2.1 fixes both in the RTL, by a functional ECO on release 2.0, and the bench
-checks that it adds fail on release 1.2. Release 2.2 fixes the last six rows
+checks that it adds fail on release 1.2. Release 2.2 fixes the next six rows
 in the RTL and the constraints. Its bench checks and its model-checker proofs
 (``tests/errata/core_reset.py --hresetn-resolved``, ``tests/fix/pixel_reset.py``)
 fail on release 2.1, and release 3.0, which runs release 2.1's RTL, keeps
-these six.
+these six. Release 2.3 fixes the last row, a fault of release 2.2 alone, in
+the RTL. The bench's power-up run and the FIFO proof from free pointers fail
+on release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +605,18 @@ these six.
        another frame registered; every release before 2.2, and release 3.0
      - simulate with assertions off after such a reset
      - 2.2
+   * - FIFO pointers left at their power-up values
+     - the first frame after power-up gives no result, ``SKIP_COUNT[31:16]``
+       counts up to 16 bad frames that were never sent and sets
+       ``IRQ_STATUS.frame_skipped``, and ``PIXEL_DROPS`` counts pixels that
+       arrived at the rated rate; the core can take FIFO words that were
+       never written
+     - ``rst_n`` and ``pix_rst_n`` are not low together at any time after
+       power-up, and the power-up state leaves a pointer's binary and Gray
+       counts apart; release 2.2
+     - keep ``rst_n`` and ``pix_rst_n`` low together for at least two
+       ``pix_clk`` periods after power-up
+     - 2.3
 
 Scan
 ----

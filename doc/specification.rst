@@ -1373,6 +1373,50 @@ At release 2.0's 100 um the tree builder put two buffer levels below a
 RANSAC gate copy of 25 sinks spread over 550 um, and the latest sink came to
 4.005 ns on the extracted routes, over the 4.0 ns limit.
 
+Release 2.3: FIFO pointers as Gray counts
+-----------------------------------------
+
+Release 2.3 is release 2.2 with one fault of the pixel FIFO mended in the
+RTL (*Genoa-LRE interface*, *Errata*). The RTL is release 2.2's copy with the
+patch in ``fix23/patches``, applied by make after release 2.2's. It is built
+anew from synthesis at 12.5 ns in release 2.1's outline, with its macros,
+pins and pin order, by release 2.2's layout rules, constraints and settings
+(``flow/genoa_lre_fix23/setup.tcl`` takes release 2.2's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+     - release 2.3
+   * - pointer
+     - a binary count, which names the entry, and a Gray count, which the
+       far side samples
+     - a Gray count alone; the entry is decoded from it
+   * - pointer clear
+     - only while both sides are in reset
+     - the same, and nothing else rests on it
+   * - flops of the two pointers
+     - 20
+     - 10
+
+In release 2.2 the binary and Gray counts of a pointer agree only from a
+clear. Where ``rst_n`` and ``pix_rst_n`` are never low together after
+power-up, each keeps its power-up value. The core drains the FIFO until its
+Gray read pointer equals the synchronised Gray write pointer, which can leave
+its binary read pointer on another entry than the write pointer's, and it
+then takes words that were never written.
+
+In release 2.3 every value of a pointer is a whole pointer. A reset of one
+side alone still leaves both pointers where they are, each still moves one
+Gray step at a time as the far side sees it, and the core drains the FIFO to
+the write pointer whenever the link restarts. The FIFO is therefore empty
+when the link comes up, in any order of the two resets and from any power-up
+state. The clear while both sides are in reset is kept, because it gives the
+pointers a known start where the resets overlap, as in the four-state check.
+The link's handshake, the drop count and every other module are release
+2.2's.
+
 Release 3.0: 100 MHz speed grade
 --------------------------------
 

@@ -1474,6 +1474,70 @@ Weaknesses of release 2.2's checks:
 * The proofs resolve a landing reset to old or new values. They do not
   model metastability that lasts past an edge, nor clock periods.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 keeps release 2.2's bench and adds ``fix23/patches/tb.patch``,
+with one run of its own, ``power_up``. The sign-off's list of runs comes
+from the design description, which release 2.3 shares, so the sign-off
+builds ``power_up`` but does not run it. ``make fix23-bench`` runs it in the
+simulator from random start values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - on release 2.2's copy; on release 2.3
+   * - power-up with the resets apart (``power_up``, ``make fix23-bench``,
+       in CI)
+     - every register of the design starts from a value drawn from the
+       seed; ``rst_n`` and ``hresetn`` are low from power-up with
+       ``pix_rst_n`` high; ``rst_n`` is pulsed twice (low 425 to 525 ns,
+       high 125 to 175 ns, low again) and released, then ``pix_rst_n``
+       250 to 1,250 ns later is pulsed the same way, so that the two are
+       never low together, and ``hresetn`` is released 1 to 3 ``hclk``
+       edges after it; after ``core_up`` the map is loaded, ``CONTROL`` =
+       3 and short frames 0 to 2 are sent back to back at the rated pixel
+       clock. Every frame must register as the model gives it, and
+       ``SKIP_COUNT``, ``IRQ_STATUS.frame_skipped`` and ``PIXEL_DROPS`` must
+       read 0. Seeds 1 to 32, at 16 and at 8 lanes
+     - fails in 14 of 64 runs (seeds 2, 6, 15, 18, 27, 28 and 31 at both
+       lane counts), each in this check alone: in every failing run 5 to 12
+       bad frames counted and ``frame_skipped`` set, and in 6 of the 7 seeds
+       frame 0 with no result and 1 to 3 pixels counted as dropped; passes
+       all 64 (run 23)
+   * - release 2.2's bench checks (``make fix23-bench-2-2``, in CI)
+     - ``make fix-bench`` with release 2.3's copy in place of release
+       2.2's: release 2.1 fails in the three checks alone, release 2.3
+       passes
+     - passes (run 23)
+   * - bus proofs (``make fix23-bus-proof``, in CI)
+     - release 2.2's, on release 2.3's copy
+     - all hold (run 23)
+
+A random start value changes without an edge, so a reset pin held low from
+time 0 would clear its flops only at their first clock edge, and the flops
+of a gated clock not at all. ``power_up`` therefore starts with every reset
+pin and ``test_mode`` high, drops ``rst_n`` and ``hresetn`` at 0.1 ns and
+``test_mode`` at 0.2 ns, before any clock edge. ``test_mode`` takes each
+domain's reset straight from its pin, so every flop that a low pin reaches
+is cleared at once, as in silicon, and the reset synchronisers themselves
+keep their random values.
+
+Weaknesses of release 2.3's checks:
+
+* The 64 runs hold 32 power-up states, since a seed draws the same start
+  values and timing at both lane counts. Which seeds fail on release 2.2
+  depends on how the simulator draws start values, and the check requires
+  only that some run fails and that each of the four symptoms is seen.
+* The runs are in two states, so the bench's checks for unknown outputs
+  cannot fire. ``pix_rst_n`` released before ``rst_n``, resets that
+  overlap in part, stopped clocks, other clock ratios and netlists are not
+  run from random starts.
+* The bench has no 24-line frame, so ``power_up`` sends the 48-line short
+  frames.
+
 Release 3.0
 ~~~~~~~~~~~
 
@@ -1596,9 +1660,12 @@ metal-only and ECO stages' own checks left it with those stages.
    * - 2.1
      - its proofs, its bench checks on its own and on release 1.2's copy
    * - 2.2
+     - the bench checks of its bench patch on release 2.1's copy, and the
+       power-up check on its own copy, each of which must fail
+   * - 2.3
      - synthesis and placement, its floorplan check, the early sign-off on
-       its placement, its bench checks on its own and on release 2.1's copy,
-       the bus proofs with ``hresetn`` per flop
+       its placement, release 2.2's bench checks and bus proofs with
+       ``hresetn`` per flop, and the power-up check from random start values
    * - 3.0
      - synthesis and placement at 10.0 ns, its floorplan check, the early
        sign-off on its placement, the tests of its floorplan and IR share
