@@ -1674,6 +1674,56 @@ layout from the committed files, and ``make signoff-fix`` runs the project's
 checks, the scan shift, the four-state check, the bench checks, the proofs
 and the hand-off, then the sign-off of ``signoff/genoa_lre_fix.toml``.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the erratum of its FIFO pointers mended
+(*Genoa-LRE specification*, section *Release 2.3: FIFO pointers as Gray
+counts*). It takes release 2.2's place on the chip: the die, pins and pin
+order are release 2.1's, and no port, register or timing budget changes. The
+cells are placed and routed anew, so the netlist, parasitics, timing models,
+spare list and supply feed points are its own, and the chip must take its
+views as one set. ``rst_n`` and ``pix_rst_n`` need not be low together at
+any time. The figures below are from run 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.3 (run 23)
+   * - ``clk``, ``pix_clk``, ``hclk``
+     - 12.5, 25.0 and 20.0 ns, as in release 2.1
+   * - die, pins, pin order
+     - release 2.1's (the sign-off's ``[frozen]`` item keeps them)
+   * - supplies
+     - as release 2.2, with the feed points in ``power_feeds.txt`` of the
+       hand-off
+   * - power, workload at tt
+     - 116.4 mW (an estimate, with each SRAM at 6 mW)
+   * - static IR drop
+     - 0.355% on VDD and 0.363% on VSS of 1.80 V
+   * - mean ``clk`` arrival at the registers
+     - 3.278 ns at ss, 1.869 ns at tt, 1.263 ns at ff (sign-off)
+   * - ``clk`` latest sink and skew at ss
+     - 3.799 ns and 0.551 ns (project's clock report), 0.585 ns skew by the
+       sign-off
+   * - ``hresetn``, ``hready``
+     - as release 2.2; removal +0.193 ns at ff, and no recovery path from
+       ``hresetn`` among the five worst at ss, the fifth of which has
+       +7.380 ns
+   * - scan
+     - 8 chains of 757 flops, 4 lockup latches, shift at 20 MHz
+
+``make fix23-handoff`` writes the views of *Hand-off files* into
+``build/genoa_lre_fix23/layout/handoff``, each corner's timing model in a
+session of its own, with release 2.2's constraints. ``make fix23`` builds
+the layout from the committed files, and ``make signoff-fix23`` runs the
+project's checks, the scan shift, the four-state check, the bench checks of
+releases 2.2 and 2.3, the bus proofs and the hand-off, then the sign-off of
+``signoff/genoa_lre_fix23.toml``. Release 2.2's rules stay in ``fix/``,
+since release 2.3 builds on its copy, and ``make signoff-fix`` still signs
+release 2.2 off, outside ``make signoff``.
+
 Release 3.0
 -----------
 
@@ -1744,7 +1794,7 @@ fast-checks`` runs the project's checks, and ``make signoff-fast`` runs
 those, the scan shift, the four-state check, the bus proofs, the handover
 check and the hand-off, then the sign-off of ``signoff/genoa_lre_fast.toml``
 and the IR share check. ``make signoff`` signs off the frozen design and
-releases 2.2 and 3.0.
+releases 2.3 and 3.0.
 
 Open items
 ----------
@@ -1770,9 +1820,11 @@ Open items
 * The FIFO proof of release 2.2 (``make fix-pixel-proof``) passed in
   1,176 s once and was undecided at 3,600 s once, on the same model, so
   ``make signoff-fix`` can stop before the sign-off (run 22).
-* Release 2.2's bus slave relies on ``hready`` being the bus's ready, low
-  while the block holds ``hreadyout`` low. A system that ties ``hready``
-  high is outside its proofs.
+* The bus slave of releases 2.2 and 2.3 relies on ``hready`` being the
+  bus's ready, low while the block holds ``hreadyout`` low. A system that
+  ties ``hready`` high is outside its proofs.
+* Release 2.3's clock skew of 0.551 ns misses the 0.45 ns aim, as release
+  2.2's 0.533 ns did.
 * After a late ``hclk`` start with ``hresetn`` released by the first edge,
   ``IRQ_STATUS.core_reset`` of releases 2.1 and 3.0 depends on the power-up
   value of ``core_up``'s second stage.

@@ -1632,8 +1632,8 @@ Continuous integration
 ----------------------
 
 ``make test`` (run by ``.ci/run``) holds every release to the checks that fit
-in CI. It took 31 minutes on a clean clone at commit ``57c9ed0``, with a
-release run and a sign-off sharing the machine (run 22). The tests of the
+in CI. It took 32 minutes on a clean clone at commit ``3c4e61f``, with a
+release run sharing the machine (run 23). The tests of the
 metal-only and ECO stages' own checks left it with those stages.
 
 .. list-table::

@@ -234,3 +234,13 @@ linked in the first column.
      - 3 on met1 before the tree
      - 0
      - 38,834 (sign-off's count)
+   * - :doc:`23_release_2_3`
+     - 16 lanes, updated kit, release 2.3 copy at 12.5 ns
+     - one layout; record sign-off and clean-checkout ``make signoff-fix23``
+       with ``--release``, both SIGNOFF PASS
+     - +0.393 (sign-off)
+     - 0 (sign-off)
+     - +0.120 (sign-off)
+     - 6 before the tree, each with free tracks
+     - 0
+     - 38,731 (sign-off's count)
