@@ -14,27 +14,34 @@ FIX_SDC_DIR := fix/constraints
 FIX_AS_FAST = FAST=$(FIX) FAST_CUTS="$(FIX_MENDS)" FAST_FLOW=$(FIX_FLOW) FAST_SDC_DIR=$(FIX_SDC_DIR) FAST_PERIOD=12.5
 FIX_STAGES := copy synth floorplan place cts route final gds check-floorplan checks clock-report scan-shift xprop paths
 
-.PHONY: fix $(addprefix fix-,$(FIX_STAGES)) fix-handoff fix-early fix-picture fix-congestion signoff-fix
+# the stage, hand-off, early sign-off, picture and congestion rules of a
+# release built by release 3.0's rules:
+#   $(call mended_rules,PREFIX,BUILD,FLOW,RULES,PICTURE)
+# RULES are the overrides that point release 3.0's rules at the release
+define mended_rules
+.PHONY: $(1) $(addprefix $(1)-,$(FIX_STAGES)) $(1)-handoff $(1)-early $(1)-picture $(1)-congestion
 
-$(addprefix fix-,$(FIX_STAGES)):
-	$(MAKE) $(patsubst fix-%,fast-%,$@) $(FIX_AS_FAST)
+$(addprefix $(1)-,$(FIX_STAGES)):
+	$$(MAKE) $$(patsubst $(1)-%,fast-%,$$@) $(4)
 
-fix: fix-gds
+$(1): $(1)-gds
 
-# the hand-off with release 2.2's constraints
-fix-handoff:
-	$(MAKE) fast-handoff $(FIX_AS_FAST)
+$(1)-handoff:
+	$$(MAKE) fast-handoff $(4)
 
-fix-early: fix-place
-	signoff run signoff/$(TOP)_fix.toml --early $(FIX_LAYOUT)/place.def --out build/signoff/fix_early
+$(1)-early: $(1)-place
+	signoff run signoff/$$(TOP)_$(1).toml --early $(2)/layout/place.def --out build/signoff/$(1)_early
 
-fix-picture: fix-final
-	LAYOUT_DIR=$(abspath $(FIX_LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit $(FIX_FLOW)/picture.tcl
-	cp $(FIX_LAYOUT)/pictures/final.png doc/layout_2_2.png
+$(1)-picture: $(1)-final
+	LAYOUT_DIR=$$(abspath $(2)/layout) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit $(3)/picture.tcl
+	cp $(2)/layout/pictures/final.png doc/layout_$(5).png
 
-fix-congestion: fix-place scripts/congestion_map.py
-	$(MAKE) fast-congestion-map $(FIX_AS_FAST)
-	cp $(FIX_LAYOUT)/pictures/congestion.png doc/congestion_2_2.png
+$(1)-congestion: $(1)-place scripts/congestion_map.py
+	$$(MAKE) fast-congestion-map $(4)
+	cp $(2)/layout/pictures/congestion.png doc/congestion_$(5).png
+endef
+
+$(eval $(call mended_rules,fix,$(FIX),$(FIX_FLOW),$(FIX_AS_FAST),2_2))
 
 include fix/bench.mk fix/pixel_proof.mk fix/bus_proof.mk
 

@@ -12,27 +12,9 @@ FIX23_FLOW := flow/genoa_lre_fix23
 FIX23_AS_FAST = FAST=$(FIX23) FAST_CUTS="$(FIX_MENDS) $(FIX23_MENDS)" FAST_FLOW=$(FIX23_FLOW) \
   FAST_SDC_DIR=$(FIX_SDC_DIR) FAST_PERIOD=12.5
 
-.PHONY: fix23 $(addprefix fix23-,$(FIX_STAGES)) fix23-handoff fix23-early fix23-picture fix23-congestion \
-  fix23-bench-2-2 fix23-bus-proof signoff-fix23
+$(eval $(call mended_rules,fix23,$(FIX23),$(FIX23_FLOW),$(FIX23_AS_FAST),2_3))
 
-$(addprefix fix23-,$(FIX_STAGES)):
-	$(MAKE) $(patsubst fix23-%,fast-%,$@) $(FIX23_AS_FAST)
-
-fix23: fix23-gds
-
-fix23-handoff:
-	$(MAKE) fast-handoff $(FIX23_AS_FAST)
-
-fix23-early: fix23-place
-	signoff run signoff/$(TOP)_fix23.toml --early $(FIX23_LAYOUT)/place.def --out build/signoff/fix23_early
-
-fix23-picture: fix23-final
-	LAYOUT_DIR=$(abspath $(FIX23_LAYOUT)) STAGE=final WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit $(FIX23_FLOW)/picture.tcl
-	cp $(FIX23_LAYOUT)/pictures/final.png doc/layout_2_3.png
-
-fix23-congestion: fix23-place scripts/congestion_map.py
-	$(MAKE) fast-congestion-map $(FIX23_AS_FAST)
-	cp $(FIX23_LAYOUT)/pictures/congestion.png doc/congestion_2_3.png
+.PHONY: fix23-bench-2-2 fix23-bus-proof signoff-fix23
 
 # release 2.2's bench checks and bus proofs on release 2.3's copy
 fix23-bench-2-2: fix23-copy
