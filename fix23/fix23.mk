@@ -23,7 +23,7 @@ fix23-bench-2-2: fix23-copy
 fix23-bus-proof: fix23-copy
 	$(MAKE) fix-bus-proof FIX_SRC=$(FIX23_SRC)
 
-include fix23/bench.mk
+include fix23/bench.mk fix23/pixel_proof.mk
 
 signoff-fix23: fix23 fix23-checks fix23-scan-shift fix23-xprop fix23-handoff fix23-bench-2-2 fix23-bench fix23-bus-proof
 	signoff run signoff/$(TOP)_fix23.toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_fix23

@@ -79,6 +79,34 @@ FIFO_LINES = {
         "always @(posedge clk or negedge pointer_rst_n) begin",
     ],
 }
+# release 2.3 keeps each pointer as a Gray count alone
+FIFO_LINES["2.3"] = [line for line in FIFO_LINES["2.2"] if "_binary" not in line] + [
+    "write_gray <= gray_next(write_gray);",
+    "read_gray <= gray_next(read_gray);",
+]
+
+# release 2.3's decoding of the entry and the next count from a Gray pointer,
+# which the shadow pointers repeat
+DECODE_PATTERN = r"entries\[|gray\[4\]|binary_next|gray_next|gray_entry\(|gray_to_binary\("
+DECODE_LINES = {
+    "2.3": [
+        "function [4:0] gray_to_binary(input [4:0] gray);",
+        "gray_to_binary = {gray[4], gray[4] ^ gray[3], gray[4] ^ gray[3] ^ gray[2],",
+        "gray[4] ^ gray[3] ^ gray[2] ^ gray[1], gray[4] ^ gray[3] ^ gray[2] ^ gray[1] ^ gray[0]};",
+        "function [3:0] gray_entry(input [4:0] gray);",
+        "gray_entry = {gray[4] ^ gray[3], gray[4] ^ gray[3] ^ gray[2], gray[4] ^ gray[3] ^ gray[2] ^ gray[1],",
+        "gray[4] ^ gray[3] ^ gray[2] ^ gray[1] ^ gray[0]};",
+        "function [4:0] gray_next(input [4:0] gray);",
+        "reg [4:0] binary_next;",
+        "binary_next = gray_to_binary(gray) + 5'd1;",
+        "gray_next = binary_next ^ (binary_next >> 1);",
+        "wire [3:0] write_entry = gray_entry(write_gray);",
+        "write_gray <= gray_next(write_gray);",
+        "entries[write_entry] <= {pix_sof, pix_eol, pix_eof, pix_data};",
+        "wire [10:0] read_entry = entries[gray_entry(read_gray)];",
+        "read_gray <= gray_next(read_gray);",
+    ],
+}
 
 # the bus registers' drop count path, by release
 DROPS_PATTERN = (r"pixel_drops(_delayed|_settled)? <=|pixel_drops_binary\[15\] =|u_pixel_(drops|reset|running)\w* \("
@@ -130,6 +158,18 @@ FIFO_SHADOW = """
   assign pass_now = PASS;
   assign take_now = take;
 """
+# release 2.3's pointers are the Gray registers, decoded to the whole count,
+# whose low bits must be the entries that the FIFO writes and reads
+FIFO_SHADOW_GRAY = """
+  assign write_pointer = gray_to_binary(write_gray);
+  assign read_pointer = gray_to_binary(read_gray);
+  assign write_now = accept;
+  assign pass_now = pass;
+  assign take_now = take;
+
+  always @(*)
+    entry_decoded: assert (write_entry == write_pointer[3:0] && gray_entry(read_gray) == read_pointer[3:0]);
+"""
 
 # the bus registers' shadow output: the next rising hclk edge loads the last
 # stage of the drop count into PIXEL_DROPS
@@ -139,15 +179,19 @@ REGISTER_SHADOW = {"2.1": "\n  assign loads_now = 1'b1;\n", "2.2": "\n  assign l
 MARK_TOP = {"2.1": 1, "2.2": 3}
 
 # variants, each of which must fail its check: the FIFO's full flag left out,
-# so that a write can overwrite a word not yet taken; and on release 2.2,
+# so that a write can overwrite a word not yet taken; the core's request
+# given up once the acknowledge has settled, drained or not (release 2.2 on),
+# so that the core can take words left at its reset; and on release 2.2,
 # PIXEL_DROPS cleared straight from the reset synchronisers, with one delay
 # stage, or with one reset synchroniser
 NEVER_FULL = ("wire full       = (write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]});", "wire full       = 1'b0;")
+UNDRAINED = ("core_request <= core_request & ~(acknowledge_settled & ~filled);",
+             "core_request <= core_request & ~acknowledge_settled;")
 ASYNC_CLEAR = ("if (!pixel_running) begin", "if (!pixel_reset_hclk_n) begin")
 ONE_DELAY = ("pixel_drops_settled <= pixel_drops_delayed;", "pixel_drops_settled <= pixel_drops_hclk;")
 ONE_RESET_SYNC = (".d(pixel_reset_hclk_n),", ".d(pixel_reset_first_n),")
 VARIANTS = {
-    "fifo": {"never-full": ("pixel_fifo.v", NEVER_FULL)},
+    "fifo": {"never-full": ("pixel_fifo.v", NEVER_FULL), "undrained": ("pixel_fifo.v", UNDRAINED)},
     "drops": {"async-clear": ("register_file.v", ASYNC_CLEAR), "one-delay": ("register_file.v", ONE_DELAY),
               "one-reset-sync": ("register_file.v", ONE_RESET_SYNC)},
 }
@@ -612,6 +656,94 @@ DEAD_WORDS = """  reg       last_take = 1'b0;
 
 """
 
+# With a free start the reset pins and every flop of the FIFO and of the
+# synchronisers power up at any value, and a side is known only once its
+# reset has been seen. Each side's reset sets its own handshake and clears
+# its synchronisers of the far side's handshake, but moves neither pointer,
+# and the pointers and their synchronisers are cleared only where the resets
+# overlap. After both resets the pointers can so still be any distance
+# apart, and the counts from the read pointer up to the write pointer need
+# not be written words. The check therefore follows the words. One entry,
+# chosen freely, holds a pending word from a write to it until the core
+# passes it or the core's reset is seen, and the count of that write is
+# kept. From the step after both resets have been seen the core takes only
+# the pending word of the read pointer's own count, and no write lands on a
+# pending word whose count lies from the read pointer up to the write
+# pointer. The pointers come into range when the core restarts after the
+# later reset, so from the core's first take after both resets the write
+# pointer is never more than 16 ahead and each pass finds it 1 to 16 ahead
+FIFO_CHECK_FREE = """  (* anyconst *) wire [3:0] watched;
+  reg        core_seen = 1'b0;
+  reg        pixel_seen = 1'b0;
+  reg        last_write = 1'b0;
+  reg        last_write_high = 1'b0;
+  reg        last_pass_watched = 1'b0;
+  reg        last_take = 1'b0;
+  reg        pending = 1'b0;
+  reg        pending_high = 1'b0;
+  reg        running = 1'b0;
+  wire       known = core_seen && pixel_seen;
+  wire       writes = pix_clk_rose && last_write;
+  wire       passes_watched = clk_rose && last_pass_watched;
+  wire       takes = clk_rose && last_take;
+  wire       pending_next = core_rst_n && (writes || (pending && !passes_watched));
+  wire       pending_high_next = writes ? last_write_high : pending_high;
+  wire [4:0] ahead = write_pointer - read_pointer;
+  wire [4:0] pending_ahead = {pending_high_next, watched} - read_pointer;
+
+  // each check's condition is taken in the step before the edge that it
+  // concerns, from the values that the edge samples
+  reg        last_take_unwritten = 1'b0;
+  reg        last_write_over = 1'b0;
+  reg        last_pass_outside = 1'b0;
+
+  always @($global_clock) begin
+    core_seen <= core_seen || !core_rst_n;
+    pixel_seen <= pixel_seen || !pixel_rst_n;
+    last_write <= write_now && write_pointer[3:0] == watched;
+    last_write_high <= write_pointer[4];
+    last_pass_watched <= pass_now && read_pointer[3:0] == watched;
+    last_take <= take_now;
+    pending <= pending_next;
+    pending_high <= pending_high_next;
+    running <= running || (known && takes);
+    last_take_unwritten <= take_now && read_pointer[3:0] == watched
+                           && !(pending_next && pending_high_next == read_pointer[4]);
+    last_write_over <= write_now && write_pointer[3:0] == watched && pending_next && pending_ahead < ahead;
+    last_pass_outside <= pass_now && (ahead == 5'd0 || ahead > 5'd16);
+  end
+
+  always @(*) begin
+    if (known && takes)
+      taken_pending: assert (!last_take_unwritten);
+    if (known && pix_clk_rose && !passes_watched)
+      not_overwritten: assert (!last_write_over);
+    if (running) begin
+      written_within: assert (ahead <= 5'd16);
+      if (clk_rose)
+        passed_written: assert (!last_pass_outside);
+    end
+  end
+"""
+# a smaller model of the free start, which keeps every behaviour of the full
+# one: the FIFO's resets are free, as their synchronisers' outputs can be
+# low or high at power-up and the pins are free, a pixel may arrive in any
+# step, and the start-up count is left out, since it only masks pix_valid,
+# which is free already
+REDUCED_INPUTS = """  (* anyseq *) wire       pix_valid;
+  (* anyseq *) wire       pix_sof;
+  (* anyseq *) wire       pix_eol;
+  (* anyseq *) wire       pix_eof;
+  (* anyseq *) wire [7:0] pix_data;
+  (* anyseq *) wire       core_rst_n;
+  (* anyseq *) wire       pixel_rst_n;
+
+"""
+STARTED = ("wire started = (startup == 3'd5);", "wire started = 1'b1;")
+POWER_UP_RESET = ("  // both pins are low at power-up and fall and rise at any time after it\n",
+                  "  initial assume (core_reset && pixel_reset);\n\n")
+FREE_POWER_UP = "  // both pins are free at power-up and fall and rise at any time after it\n"
+
 
 def source(directory, name):
     path = os.path.join(directory, name)
@@ -702,7 +834,8 @@ def write_counterexample(name, check):
         values = ["pixel_drops_gray", "register_read_data", "watched", "hresetn", "marks", "loads_now"]
     else:
         landed = {"clk": "clk_landed", "pix_clk": "pix_clk_landed"}
-        values = ["watched", "write_pointer", "read_pointer", "pass_now", "take_now", "dead_ahead"]
+        values = ["watched", "write_pointer", "read_pointer", "pass_now", "take_now", "dead_ahead", "core_rst_n",
+                  "pixel_rst_n", "pending", "pending_high", "u_pixel_fifo.write_gray", "u_pixel_fifo.read_gray"]
     rows = power_up.read_trace(trace, set(clocks + list(pins) + list(landed.values()) + values))
     if not rows or not all(signal in rows[0] for signal in clocks + ["pixel_reset"]):
         raise Failure(f"the trace {trace} lacks the clocks or resets")
@@ -724,6 +857,16 @@ def write_counterexample(name, check):
             value = (value << 1) | (int(bit) ^ (value & 1))
         return str(value)
 
+    if check == "fifo":
+        first = rows[0]
+        pins_low = [pin for signal, pin in pins.items() if first.get(signal) == "1"]
+        lines.append(f"at power-up: {' and '.join(pins_low) if pins_low else 'no reset pin'} low, "
+                     f"write pointer {number(first, 'write_pointer')} (Gray "
+                     f"{first.get('u_pixel_fifo.write_gray', 'x')}), read pointer {number(first, 'read_pointer')} "
+                     f"(Gray {first.get('u_pixel_fifo.read_gray', 'x')}), core side "
+                     f"{'in reset' if first.get('core_rst_n') == '0' else 'out of reset'}, pixel side "
+                     f"{'in reset' if first.get('pixel_rst_n') == '0' else 'out of reset'}")
+
     lines += ["", "events by step (a rising edge samples the values of the step before)"]
     for step in range(1, len(rows)):
         before, now = rows[step - 1], rows[step]
@@ -743,6 +886,9 @@ def write_counterexample(name, check):
             if before.get("marks") != now.get("marks"):
                 changes.append(f"stages caught mixed {now.get('marks')} (last stage first)")
         else:
+            for signal, side in (("core_rst_n", "core side's"), ("pixel_rst_n", "pixel side's")):
+                if signal in now and before[signal] != now[signal]:
+                    changes.append(f"{side} reset {'ends' if now[signal] == '1' else 'lands'}")
             if before.get("write_pointer") != now.get("write_pointer"):
                 changes.append(f"write pointer {number(now, 'write_pointer')}")
             if before["clk"] == "0" and now["clk"] == "1" and before.get("pass_now") == "1":
@@ -750,6 +896,11 @@ def write_counterexample(name, check):
                 changes.append(f"the core {kind} entry {int(number(before, 'read_pointer')) % 16}")
             if before.get("read_pointer") != now.get("read_pointer"):
                 changes.append(f"read pointer {number(now, 'read_pointer')}")
+            if "pending" in now and (before["pending"], before.get("pending_high")) != (now["pending"],
+                                                                                      now.get("pending_high")):
+                count = 16 * int(now.get("pending_high", "0")) + int(number(now, "watched"))
+                held = f"a pending word of count {count}" if now["pending"] == "1" else "no word"
+                changes.append(f"the watched entry holds {held}")
         if changes:
             lines.append(f"  {step:4d}  " + ", ".join(changes))
     path = os.path.join(ROOT, "build", "mutants", name, "counterexample.txt")
@@ -760,16 +911,22 @@ def write_counterexample(name, check):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", required=True, help="RTL folder of release 2.1 or 2.2")
+    parser.add_argument("--rtl", required=True, help="RTL folder of release 2.1, 2.2 or 2.3")
     parser.add_argument("--check", choices=["drops", "drops-values", "fifo"], required=True,
                         help="PIXEL_DROPS never loads a sample caught mixed, changes only on hclk and reads 0 only "
                              "after a count of 0; or PIXEL_DROPS shows only counts that the pixel side held (a "
                              "stronger rule on values, whose proof is long); or the core passes only written words")
-    parser.add_argument("--variant", choices=["release", "never-full", "async-clear", "one-delay", "one-reset-sync"],
+    parser.add_argument("--variant",
+                        choices=["release", "never-full", "undrained", "async-clear", "one-delay", "one-reset-sync"],
                         default="release",
-                        help="the RTL as it is, or with the FIFO's full flag left out (fifo), or on release 2.2 with "
+                        help="the RTL as it is, or with the FIFO's full flag left out or, from release 2.2 on, the "
+                             "core's request given up before the FIFO is drained (fifo), or from release 2.2 on with "
                              "PIXEL_DROPS cleared straight from the reset synchronisers, with one delay stage, or "
                              "with one reset synchroniser (drops)")
+    parser.add_argument("--free-start", action="store_true",
+                        help="leave the reset pins and every flop of the FIFO and the synchronisers free at "
+                             "power-up, and check from the step after both sides' resets have been seen (fifo, "
+                             "from release 2.2 on)")
     parser.add_argument("--no-skew", action="store_true",
                         help="let pix_rst_n reach the pixel side and the bus registers at once (drops)")
     parser.add_argument("--hresetn-once", action="store_true",
@@ -778,6 +935,18 @@ def main():
                         help="release pix_rst_n once after power-up and never assert it again (drops)")
     parser.add_argument("--ideal", action="store_true", help="let every flop take the new value where a reset lands")
     parser.add_argument("--timeout", type=int, default=3600, help="the prover's time limit in seconds (default 3600)")
+    parser.add_argument("--reduced", action="store_true",
+                        help="with --free-start, leave the FIFO's resets and pix_valid free in every step and the "
+                             "start-up count out, a smaller model that keeps every behaviour of the full one")
+    parser.add_argument("--engine", default="abc pdr", help="the prover's engine line (default abc pdr)")
+    parser.add_argument("--depth", type=int, default=20,
+                        help="the induction depth of an smtbmc engine (default 20)")
+    parser.add_argument("--only", metavar="ASSERTION",
+                        help="prove the named assertion alone, for example taken_pending (the other assertions are "
+                             "left out unless --assume names them)")
+    parser.add_argument("--assume", metavar="ASSERTIONS", default="",
+                        help="with --only, assume the named assertions (separated by commas), each of which must be "
+                             "proved by a run of its own that assumes nothing that rests on this one")
     parser.add_argument("--limit", type=int, default=8,
                         help="rising hclk edges within which PIXEL_DROPS shows a count the pixel side held (default 8)")
     arguments = parser.parse_args()
@@ -785,16 +954,24 @@ def main():
     fifo_path, fifo = source(arguments.rtl, "pixel_fifo.v")
     register_path, register = source(arguments.rtl, "register_file.v")
     top_path, top = source(arguments.rtl, "genoa_lre.v")
-    release = "2.2" if "pointer_rst_n" in fifo else "2.1"
+    release = "2.3" if "gray_entry(" in fifo else "2.2" if "pointer_rst_n" in fifo else "2.1"
     check_lines(fifo_path, fifo, FIFO_PATTERN, FIFO_LINES[release])
-    check_lines(register_path, register, DROPS_PATTERN, DROPS_LINES[release])
-    check_lines(top_path, top, TOP_PATTERN, TOP_LINES[release])
+    if release in DECODE_LINES:
+        check_lines(fifo_path, fifo, DECODE_PATTERN, DECODE_LINES[release])
+    # release 2.3's bus registers and top level are release 2.2's
+    bus = "2.2" if release == "2.3" else release
+    check_lines(register_path, register, DROPS_PATTERN, DROPS_LINES[bus])
+    check_lines(top_path, top, TOP_PATTERN, TOP_LINES[bus])
+    if arguments.free_start and (arguments.check != "fifo" or release == "2.1"):
+        raise Failure("the free start is one of the FIFO check from release 2.2 on")
+    if arguments.reduced and not arguments.free_start:
+        raise Failure("the smaller model is one of the free start")
     if arguments.variant != "release":
         if arguments.variant not in VARIANTS[arguments.check]:
             raise Failure(f"the variant {arguments.variant} is not one of the {arguments.check} check")
         file_name, change = VARIANTS[arguments.check][arguments.variant]
-        if file_name == "register_file.v" and release != "2.2":
-            raise Failure(f"the variant {arguments.variant} is one of release 2.2, and {arguments.rtl} is release 2.1")
+        if arguments.variant != "never-full" and release == "2.1":
+            raise Failure(f"the variant {arguments.variant} is one of release 2.2 on, and {arguments.rtl} is release 2.1")
         if file_name == "pixel_fifo.v":
             fifo = replace_once(fifo_path, fifo, *change, "the changed line")
         else:
@@ -817,13 +994,13 @@ def main():
         harness += PIXEL_INPUTS.replace("PIXEL_PIN", "pix_rst_n")
         harness += FIFO_INSTANCE.replace("FIFO_WIRES\n", "  wire        pixel_link_down;\n").replace("FIFO_SHADOW_PORTS", "")
         harness += BUS_RESET_ONCE if arguments.hresetn_once else BUS_RESET
-        pixel_ports = "    .pix_rst_n(bus_pix_rst_n),\n    .test_mode(1'b0),\n" if release == "2.2" else ""
+        pixel_ports = "    .pix_rst_n(bus_pix_rst_n),\n    .test_mode(1'b0),\n" if bus == "2.2" else ""
         harness += REGISTER_INSTANCE.replace("PIXEL_RESET_PORTS", pixel_ports)
-        mark_top = MARK_TOP[release] - (1 if arguments.variant == "one-delay" else 0)
+        mark_top = MARK_TOP[bus] - (1 if arguments.variant == "one-delay" else 0)
         check = DROPS_CHECK.replace("MARK_TOP", str(mark_top)) if arguments.check == "drops" else DROPS_VALUES
         harness += check.replace("LIMIT", str(arguments.limit)) + "\nendmodule\n"
         register = replace_once(register_path, register, *REGISTER_PORT, "the irq port")
-        register = before_end(register_path, register, REGISTER_SHADOW[release])
+        register = before_end(register_path, register, REGISTER_SHADOW[bus])
         # only the first stages take an input that a reset of another side
         # changes between edges, but where the register's clear is taken
         # straight from the reset synchronisers every flop of hclk resolves
@@ -831,20 +1008,30 @@ def main():
     else:
         clocks = ["clk", "pix_clk"]
         harness = CLOCKS.replace("CLOCK_DECLARATIONS\n", clock_declarations(clocks))
+        if arguments.free_start:
+            harness = replace_once("the harness", harness, POWER_UP_RESET[0], FREE_POWER_UP, "the pins' comment")
+            harness = replace_once("the harness", harness, POWER_UP_RESET[1], "", "the pins' power-up")
         harness += landing("clk_landed", "pixel_reset", "clk")
         harness += landing("pix_clk_landed", "core_reset", "pix_clk")
-        harness += PIXEL_INPUTS.replace("PIXEL_PIN", "pix_rst_n")
+        harness += REDUCED_INPUTS if arguments.reduced else PIXEL_INPUTS.replace("PIXEL_PIN", "pix_rst_n")
         shadow_wires = ("  wire        pixel_link_down;\n  wire [4:0]  write_pointer;\n  wire [4:0]  read_pointer;\n"
                         "  wire        write_now;\n  wire        pass_now;\n  wire        take_now;\n")
         shadow_ports = ("    .write_pointer(write_pointer),\n    .read_pointer(read_pointer),\n    .write_now(write_now),\n"
                         "    .pass_now(pass_now),\n    .take_now(take_now),\n")
         harness += FIFO_INSTANCE.replace("FIFO_WIRES\n", shadow_wires).replace("FIFO_SHADOW_PORTS", shadow_ports)
-        if release == "2.2":
-            harness += DEAD_WORDS + FIFO_CHECK.replace("WINDOW_CHECK\n", WINDOW_CHECK) + "\nendmodule\n"
-        else:
+        if arguments.free_start:
+            harness += FIFO_CHECK_FREE + "\nendmodule\n"
+        elif release == "2.1":
             harness += FIFO_CHECK_2_1 + "\nendmodule\n"
+        else:
+            harness += DEAD_WORDS + FIFO_CHECK.replace("WINDOW_CHECK\n", WINDOW_CHECK) + "\nendmodule\n"
         fifo = replace_once(fifo_path, fifo, *FIFO_PORT, "the pixel_drops_gray port")
-        fifo = before_end(fifo_path, fifo, FIFO_SHADOW.replace("PASS", "pass" if release == "2.2" else "take"))
+        if arguments.reduced:
+            fifo = replace_once(fifo_path, fifo, *STARTED, "the start-up count")
+        if release == "2.3":
+            fifo = before_end(fifo_path, fifo, FIFO_SHADOW_GRAY)
+        else:
+            fifo = before_end(fifo_path, fifo, FIFO_SHADOW.replace("PASS", "pass" if release == "2.2" else "take"))
         # only the first stages take an input that a reset of the other side
         # changes between edges
         domains = {}
@@ -862,16 +1049,45 @@ def main():
     variant += "_hresetn_once" if arguments.hresetn_once and arguments.check != "fifo" else ""
     variant += "_pixel_reset_once" if arguments.pixel_reset_once and arguments.check != "fifo" else ""
     variant += "_ideal" if arguments.ideal else ""
+    variant += "_free_start" if arguments.free_start else ""
+    variant += "_reduced" if arguments.reduced else ""
+    variant += f"_only_{arguments.only.replace('.', '_')}" if arguments.only else ""
+    variant += "".join(f"_given_{name.replace('.', '_')}" for name in arguments.assume.split(",") if name)
+    variant += "_" + re.sub(r"\W+", "_", arguments.engine) if arguments.engine != "abc pdr" else ""
     variant += f"_limit_{arguments.limit}" if arguments.check != "fifo" and arguments.limit != 8 else ""
     name = f"pixel_reset_{release.replace('.', '_')}{variant}_{arguments.check.replace('-', '_')}"
     note = f" on release {release}" + ("" if arguments.variant == "release" else f", {arguments.variant}")
     note += ", ideal flops" if arguments.ideal else ""
+    note += ", free start" if arguments.free_start else ""
+    note += ", smaller model" if arguments.reduced else ""
+    note += f", {arguments.only} alone" if arguments.only else ""
+    note += f", assuming {arguments.assume.replace(',', ', ')}" if arguments.assume else ""
+    note += f", {arguments.engine}" if arguments.engine != "abc pdr" else ""
     model, registers, resolved = resolved_model(name, files, "pixel_reset_proof", domains, arguments.ideal)
+    script = ["read_rtlil model.il", "prep -top pixel_reset_proof"]
+    assumed = [name for name in arguments.assume.split(",") if name]
+    if assumed and not arguments.only:
+        raise Failure("--assume needs --only")
+    if arguments.only:
+        assertions = re.findall(r"^\s*cell \$check \\(\S+)$", model, re.MULTILINE)
+        for label in [arguments.only] + assumed:
+            if label not in assertions:
+                raise Failure(f"the model has no assertion {label}; it has {', '.join(assertions)}")
+        if arguments.only in assumed:
+            raise Failure(f"{arguments.only} cannot be assumed in its own proof")
+        for label in assumed:
+            script.append(f"chformal -assert2assume n:{label}")
+            script.append(f"select -assert-count 1 t:$check r:FLAVOR=assume %i n:{label} %i")
+        script.append(f"chformal -assert -remove t:$check n:{arguments.only} %d")
+        script.append("select -assert-count 1 t:$check r:FLAVOR=assert %i")
     verdict = prove(name, {**files, "first.v": FIRST_STAGE, "resolved.txt": resolved, "model.il": model},
-                    "pixel_reset_proof", note, multiclock=True, timeout=arguments.timeout,
-                    script=["read_rtlil model.il", "prep -top pixel_reset_proof"])
+                    "pixel_reset_proof", note, engine=arguments.engine, multiclock=True, depth=arguments.depth,
+                    timeout=arguments.timeout, script=script)
     if verdict == 1:
-        stale_response.replay(name)
+        # only the engines of the AIG give a witness that replays; the others
+        # write their own trace
+        if arguments.engine.startswith("abc"):
+            stale_response.replay(name)
         write_counterexample(name, "fifo" if arguments.check == "fifo" else "drops")
     return verdict
 
