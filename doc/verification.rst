@@ -1515,6 +1515,31 @@ simulator from random start values.
    * - bus proofs (``make fix23-bus-proof``, in CI)
      - release 2.2's, on release 2.3's copy
      - all hold (run 23)
+   * - FIFO proofs from free pointers (``tests/fix/pixel_reset.py
+       --free-start``, ``make fix23-pixel-proof``)
+     - both reset pins and every flop of the FIFO and the synchronisers are
+       free at power-up, and the checks hold from the step after both
+       sides' resets have been seen. One freely chosen entry holds a
+       pending word from a write until the core passes it or the core's
+       reset is seen: the core takes only the pending word of the read
+       pointer's own count (``taken_pending``), no write lands on a pending
+       word between the pointers (``not_overwritten``), and from the core's
+       first take the write pointer is never more than 16 ahead
+       (``written_within``) and each pass finds it 1 to 16 ahead
+       (``passed_written``); the decoded entries equal the pointers' low
+       bits (``entry_decoded``)
+     - fails on release 2.2: from a power-up with a pointer's binary and
+       Gray counts apart, the core takes an entry that was never written.
+       On release 2.3 ``written_within`` (1,377 s), ``passed_written``
+       (3,383 s with the engine ``abc dc2; scorr; pdr``; undecided after an
+       hour with ``abc pdr``) and ``entry_decoded`` pass, and
+       ``taken_pending`` and ``not_overwritten`` were undecided after more
+       than an hour with several engines, so the target is not yet seen to
+       pass. The variants ``never-full`` and ``undrained`` fail
+   * - release 2.2's pixel-side proofs on release 2.3
+     - ``--check fifo`` with both pins low at power-up, and ``--check
+       drops``
+     - pass (2,152 s and 94 s); the drop count's variants fail
 
 A random start value changes without an edge, so a reset pin held low from
 time 0 would clear its flops only at their first clock edge, and the flops
@@ -1537,6 +1562,12 @@ Weaknesses of release 2.3's checks:
   run from random starts.
 * The bench has no 24-line frame, so ``power_up`` sends the 48-line short
   frames.
+* Two of the five FIFO proofs from free pointers, ``taken_pending`` and
+  ``not_overwritten``, are undecided, so that the core takes only written
+  words after resets apart rests on the bench's 64 power-ups and on the
+  proof with both pins low at power-up. ``make fix23-pixel-proof`` runs
+  ``passed_written`` with ``abc pdr``, with which it was undecided, and is
+  in neither ``make signoff-fix23`` nor CI.
 
 Release 3.0
 ~~~~~~~~~~~

@@ -32,8 +32,43 @@ from it (``fix23/patches/pixel_pointers.patch``), and all 64 runs passed::
   fix23 bench: release 2.2: 14 of 64 power-ups fail in the power-up check and 0 otherwise; release 2.3: 0 of 64 fail
 
 Release 2.2's bench checks (``make fix23-bench-2-2``) and bus proofs
-(``make fix23-bus-proof``) held on release 2.3's copy. The four-state check
-passed, with both resets asserted together as it does.
+(``make fix23-bus-proof``) held on release 2.3's copy.
+
+The FIFO proofs from free pointers (``tests/fix/pixel_reset.py
+--free-start``) let both reset pins and every flop of the FIFO and the
+synchronisers start from any value. On release 2.2 the check failed in
+15 steps, at power-up a write pointer of 22 and a read pointer of 1 with
+the same Gray count 01010::
+
+  11  clk rises, the core takes entry 1, read pointer 2
+
+On release 2.3 the runs, each proving one assertion on 4 threads or fewer
+beside other work, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+   * - ``written_within``
+     - PASS, 1,377 s
+   * - ``passed_written``
+     - PASS, 3,383 s with ``abc dc2; scorr; pdr``; undecided after about an
+       hour with ``abc pdr``
+   * - ``entry_decoded``
+     - PASS, at once
+   * - ``taken_pending``, ``not_overwritten``
+     - undecided, runs of more than an hour with several engines and a
+       reduced model still going when this record was written
+   * - ``never-full``, ``undrained`` variants
+     - FAIL
+   * - ``--check fifo`` (both pins low at power-up), ``--check drops``
+     - PASS, 2,152 s and 94 s
+   * - the drop count's variants
+     - FAIL
+
+The four-state check passed, with both resets asserted together as it
+does.
 
 Layout
 ------
@@ -130,4 +165,6 @@ Its figures equal the record's, and the power-up check failed on the same
 seeds. The lock check is not applicable outside the workspace, as in runs
 14 to 22; it passed in the record run. CI (``.ci/run`` on a clean clone at
 ``3c4e61f`` with an empty ``HOME``) exited 0 in 1,911 s, with the release
-run sharing the machine.
+run sharing the machine. The make rules of releases 2.2 and 2.3 then moved
+into one template, with the same commands under ``make -n``, and CI at
+``76f7353`` exited 0 in 2,376 s, with the proofs sharing the machine.
