@@ -1820,10 +1820,11 @@ Open items
 * The FIFO proof of release 2.2 (``make fix-pixel-proof``) passed in
   1,176 s once and was undecided at 3,600 s once, on the same model, so
   ``make signoff-fix`` can stop before the sign-off (run 22).
-* Two of release 2.3's FIFO proofs from free pointers (``make
-  fix23-pixel-proof``) are undecided, so that the FIFO takes only written
-  words after ``rst_n`` and ``pix_rst_n`` apart from power-up rests on the
-  bench's 64 power-ups (*Genoa-LRE verification*, *Release 2.3*).
+* One of release 2.3's FIFO proofs from free pointers (``make
+  fix23-pixel-proof``), that no write lands on a word the core can still
+  take, is undecided, so after ``rst_n`` and ``pix_rst_n`` apart from
+  power-up it rests on the bench's 64 power-ups (*Genoa-LRE verification*,
+  *Release 2.3*).
 * The bus slave of releases 2.2 and 2.3 relies on ``hready`` being the
   bus's ready, low while the block holds ``hreadyout`` low. A system that
   ties ``hready`` high is outside its proofs.

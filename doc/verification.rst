@@ -1532,10 +1532,13 @@ simulator from random start values.
        Gray counts apart, the core takes an entry that was never written.
        On release 2.3 ``written_within`` (1,377 s), ``passed_written``
        (3,383 s with the engine ``abc dc2; scorr; pdr``; undecided after an
-       hour with ``abc pdr``) and ``entry_decoded`` pass, and
-       ``taken_pending`` and ``not_overwritten`` were undecided after more
-       than an hour with several engines, so the target is not yet seen to
-       pass. The variants ``never-full`` and ``undrained`` fail
+       hour with ``abc pdr``), ``taken_pending`` (3,942 s on the smaller
+       model of ``--reduced``, whose free resets and ``pix_valid`` in every
+       step keep every behaviour of the full one, with ``abc dc2; scorr;
+       pdr -l``) and ``entry_decoded`` pass, and ``not_overwritten`` was
+       undecided after more than an hour with several engines, so the
+       target is not yet seen to pass. The variants ``never-full`` and
+       ``undrained`` fail
    * - release 2.2's pixel-side proofs on release 2.3
      - ``--check fifo`` with both pins low at power-up, and ``--check
        drops``
@@ -1562,12 +1565,13 @@ Weaknesses of release 2.3's checks:
   run from random starts.
 * The bench has no 24-line frame, so ``power_up`` sends the 48-line short
   frames.
-* Two of the five FIFO proofs from free pointers, ``taken_pending`` and
-  ``not_overwritten``, are undecided, so that the core takes only written
-  words after resets apart rests on the bench's 64 power-ups and on the
-  proof with both pins low at power-up. ``make fix23-pixel-proof`` runs
-  ``passed_written`` with ``abc pdr``, with which it was undecided, and is
-  in neither ``make signoff-fix23`` nor CI.
+* One of the five FIFO proofs from free pointers, ``not_overwritten``, is
+  undecided, so that no write lands on a word the core can still take
+  after resets apart rests on the bench's 64 power-ups and on the proof
+  with both pins low at power-up. ``make fix23-pixel-proof`` gives each
+  free-start proof 7,200 s and the engine with which it passed, takes
+  hours, and is in neither ``make signoff-fix23`` nor CI; it was not run
+  as a whole.
 
 Release 3.0
 ~~~~~~~~~~~

@@ -11,15 +11,20 @@ FIX23_SRC ?= build/genoa_lre_fix23/src
 FIX_SRC ?= build/genoa_lre_fix/src
 FIX23_PIXEL_PROOF_JOBS ?= 4
 
-# expected exit code, RTL folder and arguments of each run
-FIX23_PIXEL_PROOF_FREE := --check fifo --free-start
+# the free start's proofs take up to about an hour each, and their run time
+# varies from run to run, so each is given two
+FIX23_PIXEL_PROOF_FREE := --check fifo --free-start --timeout 7200
+FIX23_PIXEL_PROOF_SCORR := --engine 'abc dc2; scorr; pdr'
+FIX23_PIXEL_PROOF_SCORR_ONE := --engine 'abc dc2; scorr; pdr -l'
+
+# expected exit code, RTL folder and arguments of each run, longest first
 FIX23_PIXEL_PROOF_RUNS := \
-  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only taken_pending" \
-  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only not_overwritten" \
-  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only written_within" \
-  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only passed_written" \
-  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only u_pixel_fifo.entry_decoded" \
+  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --reduced --only taken_pending $(FIX23_PIXEL_PROOF_SCORR_ONE)" \
+  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only not_overwritten $(FIX23_PIXEL_PROOF_SCORR)" \
+  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only passed_written $(FIX23_PIXEL_PROOF_SCORR)" \
   "0 $(FIX23_SRC)/rtl --check fifo" \
+  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only written_within" \
+  "0 $(FIX23_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only u_pixel_fifo.entry_decoded" \
   "0 $(FIX23_SRC)/rtl --check drops" \
   "1 $(FIX_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE)" \
   "1 $(FIX_SRC)/rtl $(FIX23_PIXEL_PROOF_FREE) --only taken_pending" \

@@ -57,9 +57,12 @@ beside other work, gave:
        hour with ``abc pdr``
    * - ``entry_decoded``
      - PASS, at once
-   * - ``taken_pending``, ``not_overwritten``
-     - undecided, runs of more than an hour with several engines and a
-       reduced model still going when this record was written
+   * - ``taken_pending``
+     - PASS, 3,942 s on the smaller model of ``--reduced`` with ``abc dc2;
+       scorr; pdr -l``; undecided after more than an hour on the full model
+   * - ``not_overwritten``
+     - undecided, runs of more than an hour with several engines still
+       going when this record was written
    * - ``never-full``, ``undrained`` variants
      - FAIL
    * - ``--check fifo`` (both pins low at power-up), ``--check drops``

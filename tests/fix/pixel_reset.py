@@ -1084,8 +1084,12 @@ def main():
                     "pixel_reset_proof", note, engine=arguments.engine, multiclock=True, depth=arguments.depth,
                     timeout=arguments.timeout, script=script)
     if verdict == 1:
-        # only the engines of the AIG give a witness that replays; the others
-        # write their own trace
+        # only a witness of the AIG as written replays: the prover's own steps
+        # before pdr (scorr, retiming) change its flops, and smtbmc writes its
+        # own trace
+        if ";" in arguments.engine:
+            print(f"{name}: no trace, as the engine changes the model before it runs; rerun with abc pdr for one")
+            return verdict
         if arguments.engine.startswith("abc"):
             stale_response.replay(name)
         write_counterexample(name, "fifo" if arguments.check == "fifo" else "drops")
